@@ -6,7 +6,7 @@ export TMPDIR ?= /tmp
 PYTHON ?= python3
 SIGNOFF_THREADS ?= 8
 
-.PHONY: test ci model-test unit-test fourstate function cases ci-flow
+.PHONY: test ci model-test unit-test fourstate function cases ci-flow signoff views
 
 # every check that CI runs
 test: ci
@@ -39,5 +39,30 @@ ci-flow: flow-place
 	bash scripts/own_check.sh check_floorplan $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan TPS_PLACED=$(TPS_PLACED)
 	signoff run signoff/tps.toml -j $(NUM_CORES) --early $(TPS_RESULTS)/$(TPS_PLACED) --out build/signoff_early
+
+# the level from a clean checkout to GDS, then sign-off and the own layout checks; outside CI
+signoff: flow-place flow-finish views
+	signoff run signoff/tps.toml -j $(SIGNOFF_THREADS) --out build/signoff/tps || true
+	bash scripts/own_check.sh check_clocks $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clocks.tcl \
+	  RUN_LOG_NAME_STEM=check_clocks
+	bash scripts/own_check.sh check_layout $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_layout.tcl \
+	  RUN_LOG_NAME_STEM=check_layout
+	bash scripts/own_check.sh scan_shift bash scripts/scan_shift.sh $(TPS_RESULTS)/6_final.odb
+	bash scripts/own_check.sh idle_power bash scripts/check_idle_power.sh
+
+# hand-off views into build/views: GDS, abstract LEF, netlist, SPEF, one Liberty a corner and the SDC of
+# each mode, which read the shared files beside them from the folder above
+# Each timing view is written in a session of its own, since with several corners loaded the fast view
+# takes the slow corner's clock-to-output.
+VIEWS = build/views
+views:
+	mkdir -p $(VIEWS)
+	for corner in slow typical fast; do
+	  $(ORFS) do-generate_abstract CORNERS=$$corner
+	  cp $(TPS_RESULTS)/tps_$$corner.lib $(VIEWS)/tps_$$corner.lib
+	done
+	cp $(TPS_RESULTS)/tps.lef $(TPS_RESULTS)/6_final.gds $(TPS_RESULTS)/6_final.v $(TPS_RESULTS)/6_final.spef $(VIEWS)/
+	mkdir -p $(VIEWS)/constraints
+	cp constraints/*.sdc $(VIEWS)/constraints/
 
 include flow/flow.mk

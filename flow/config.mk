@@ -30,6 +30,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # synthesis
 # The stock adder map and ABC pass miss this clock at this size, so adders are left to the main ABC run.
@@ -63,8 +64,20 @@ export POST_RESIZE_TCL = $(TPS_FLOW)/resize_post.tcl
 export TPS_SCAN_CHAINS = 16
 
 # clock tree and repair
+export PRE_CTS_TCL = $(TPS_FLOW)/cts_pre.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Clustering by the buffer's load alone left leaf wires of 80 um and 100 ps of spread inside a gate's tree
+# (run route-1).
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 30
+export TPS_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+export TPS_CLOCK_MACRO_CELL = BUFx12_ASAP7_75t_L
+export TPS_CLOCK_BALANCE_PS = 12
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TPS_FLOW)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(TPS_FLOW)/final_pre.tcl

@@ -11,7 +11,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(TPS_WORK) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(TPS_DONT_USE)'
 
-.PHONY: flow-synth flow-place flow-cts flow-report flow-check flow-ci cell-count
+.PHONY: flow-synth flow-place flow-cts flow-finish flow-report flow-check flow-ci cell-count
 
 flow-synth:
 	$(ORFS) synth
@@ -21,6 +21,14 @@ flow-place:
 
 flow-cts:
 	$(ORFS) cts
+
+# clock tree, routing, fill, final report and GDS from the placed database in TPS_WORK, without remaking
+# the stages before it
+flow-finish:
+	$(ORFS) do-cts
+	$(ORFS) do-route
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 
 # slack and the worst paths into each unit after placement repair
 flow-report:

@@ -1,10 +1,20 @@
 include = "signoff/tps.limits.toml"
 design = "design.json"
 
+[vars]
+work = "build/flow"
+power_from = "busy_start_ns"
+power_to = "busy_end_ns"
+
 [files]
-synth = "build/flow/results/asap7/tps/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/tps/base/6_final.odb"
-gds = "build/flow/results/asap7/tps/base/6_final.gds"
+synth = "$work/results/asap7/tps/base/1_2_yosys.v"
+odb = "$work/results/asap7/tps/base/6_final.odb"
+gds = "$work/results/asap7/tps/base/6_final.gds"
+
+# power over the workload's busy window; scripts/check_idle_power.sh sets the idle one through -D
+[power]
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 [[mode]]
 name = "func"

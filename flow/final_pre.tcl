@@ -1,0 +1,4 @@
+# M8 and M9 resistance
+# The platform gives M8 and M9 none, which stops the drop analysis. The values are the extraction rules'.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47030E-01
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47030E-01
