@@ -44,11 +44,11 @@ ci-flow: flow-place
 signoff: flow-place flow-finish views
 	signoff run signoff/tps.toml -j $(SIGNOFF_THREADS) --out build/signoff/tps || true
 	bash scripts/own_check.sh check_clocks $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clocks.tcl \
-	  RUN_LOG_NAME_STEM=check_clocks
-	bash scripts/own_check.sh check_layout $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_layout.tcl \
-	  RUN_LOG_NAME_STEM=check_layout
+	  RUN_LOG_NAME_STEM=check_clocks TPS_DB=$(TPS_RESULTS)/6_final.odb
+	TPS_DB=$(TPS_RESULTS)/6_final.odb bash scripts/own_check.sh check_layout \
+	  openroad -exit -threads 2 scripts/check_layout.tcl
 	bash scripts/own_check.sh scan_shift bash scripts/scan_shift.sh $(TPS_RESULTS)/6_final.odb
-	bash scripts/own_check.sh idle_power bash scripts/check_idle_power.sh
+	bash scripts/own_check.sh check_idle_power bash scripts/check_idle_power.sh
 
 # hand-off views into build/views: GDS, abstract LEF, netlist, SPEF, one Liberty a corner and the SDC of
 # each mode, which read the shared files beside them from the folder above
