@@ -191,7 +191,7 @@ module tps_factor #(
   logic [3:0]         first_pivot_subband;
   logic               first_pivot_accept;
   logic               exponents_finished;
-  logic [63:0]        background_word;
+  logic [31:0]        background_word;
 
   tps_factor_exponent u_exponent (
     .clk              (clk),
@@ -203,7 +203,7 @@ module tps_factor #(
     .read_diagonal    (exponent_read_diagonal),
     .read_grant       (exponent_grant),
     .return_valid     (exponent_return),
-    .return_value     (background_word[31:0]),
+    .return_value     (background_word),
     .exponent_valid   (exponent_valid),
     .exponent_subband (exponent_subband),
     .exponent         (exponent),
@@ -287,16 +287,16 @@ module tps_factor #(
   end
 
   // request tags, matched to the read data three cycles on
-  localparam int MAIN_TAG_BITS = 22 + 2 * LANE_BITS;
-  localparam int BACKGROUND_TAG_BITS = 7 + LANE_BITS;
+  localparam int MAIN_TAG_BITS = 19;
+  localparam int BACKGROUND_TAG_BITS = 7;
 
   logic [MAIN_TAG_BITS-1:0]       main_tag;
   logic [MAIN_TAG_BITS-1:0]       main_stage [3];
   logic [BACKGROUND_TAG_BITS-1:0] background_tag;
   logic [BACKGROUND_TAG_BITS-1:0] background_stage [3];
 
-  assign main_tag = {term_valid, term_first, term_last, term_dummy, straddle_capture, parity, term, subband, column, row, pivot_entry, row_lane, source_read, source_diagonal, source_lane};
-  assign background_tag = {background_grant, prefetch_grant, prefetch_term == prefetch_row - 3'd1, prefetch_buffer, prefetch_term, background_lane};
+  assign main_tag = {term_valid, term_first, term_last, term_dummy, straddle_capture, parity, subband, column, row, pivot_entry, source_read, source_diagonal};
+  assign background_tag = {background_grant, prefetch_grant, prefetch_term == prefetch_row - 3'd1, prefetch_buffer, prefetch_term};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -320,38 +320,117 @@ module tps_factor #(
   logic                 data_term_dummy;
   logic                 data_straddle;
   logic                 data_parity;
-  logic [2:0]           data_term;
   logic [3:0]           data_subband;
   logic [2:0]           data_column;
   logic [2:0]           data_row;
   logic                 data_pivot_entry;
-  logic [LANE_BITS-1:0] data_row_lane;
   logic                 data_source_read;
   logic                 data_source_diagonal;
-  logic [LANE_BITS-1:0] data_source_lane;
   logic                 data_background;
   logic                 data_prefetch;
   logic                 data_prefetch_last;
   logic                 data_prefetch_buffer;
   logic [2:0]           data_prefetch_term;
-  logic [LANE_BITS-1:0] data_background_lane;
   logic [63:0]          row_word;
   logic [63:0]          source_word;
 
-  assign {data_term_valid, data_term_first, data_term_last, data_term_dummy, data_straddle, data_parity, data_term, data_subband, data_column, data_row, data_pivot_entry, data_row_lane, data_source_read, data_source_diagonal, data_source_lane} = main_stage[2];
-  assign {data_background, data_prefetch, data_prefetch_last, data_prefetch_buffer, data_prefetch_term, data_background_lane} = background_stage[2];
+  assign {data_term_valid, data_term_first, data_term_last, data_term_dummy, data_straddle, data_parity, data_subband, data_column, data_row, data_pivot_entry, data_source_read, data_source_diagonal} = main_stage[2];
+  assign {data_background, data_prefetch, data_prefetch_last, data_prefetch_buffer, data_prefetch_term} = background_stage[2];
 
-  assign row_word = closed_rd_data[data_row_lane];
-  assign source_word = closed_rd_data[data_source_lane];
-  assign background_word = closed_rd_data[data_background_lane];
-  assign exponent_return = data_background && !data_prefetch;
+  // the lane and pivot row selects of the read words come from copies of
+  // their tag fields, one copy for each quarter of a word, kept apart in
+  // synthesis so that no select drives a whole word
+  localparam int SELECT_BITS = 4 + 2 * LANE_BITS;
 
-  // pivot rows, two buffers by task parity
-  logic [31:0] pivot_rows [2][6];
+  logic [SELECT_BITS-1:0] select_tag;
+  logic [SELECT_BITS-1:0] select_stage [2];
+  logic [LANE_BITS-1:0]   background_lane_stage [2];
+  logic                   select_parities [4];
+  logic [2:0]             select_terms [4];
+  logic [LANE_BITS-1:0]   select_row_lanes [4];
+  logic [LANE_BITS-1:0]   select_source_lanes [4];
+  logic [LANE_BITS-1:0]   select_background_lanes [2];
+  logic [63:0]            lane_words [LANES];
+  logic [31:0]            pivot_row_word;
+  logic [5:0][31:0]       even_pivot_rows;
+  logic [5:0][31:0]       odd_pivot_rows;
+
+  assign select_tag = {parity, term, row_lane, source_lane};
 
   always_ff @(posedge clk) begin
-    if (data_background && data_prefetch) begin
-      pivot_rows[data_prefetch_buffer][data_prefetch_term] <= background_word[31:0];
+    if (rst) begin
+      for (int stage = 0; stage < 2; stage++) begin
+        select_stage[stage] <= '0;
+        background_lane_stage[stage] <= '0;
+      end
+    end else begin
+      select_stage[0] <= select_tag;
+      select_stage[1] <= select_stage[0];
+      background_lane_stage[0] <= background_lane;
+      background_lane_stage[1] <= background_lane_stage[0];
+    end
+  end
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_select
+    logic [SELECT_BITS-1:0] held;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) begin
+        held <= '0;
+      end else begin
+        held <= select_stage[1];
+      end
+    end
+
+    assign {select_parities[copy], select_terms[copy], select_row_lanes[copy], select_source_lanes[copy]} = held;
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_background_select
+    logic [LANE_BITS-1:0] held;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) begin
+        held <= '0;
+      end else begin
+        held <= background_lane_stage[1];
+      end
+    end
+
+    assign select_background_lanes[copy] = held;
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_word
+    assign lane_words[lane] = closed_rd_data[lane];
+  end
+
+  always_comb begin
+    logic [31:0] even_row;
+    logic [31:0] odd_row;
+    for (int copy = 0; copy < 4; copy++) begin
+      row_word[copy*16 +: 16] = lane_words[select_row_lanes[copy]][copy*16 +: 16];
+      source_word[copy*16 +: 16] = lane_words[select_source_lanes[copy]][copy*16 +: 16];
+      even_row = even_pivot_rows[select_terms[copy]];
+      odd_row = odd_pivot_rows[select_terms[copy]];
+      pivot_row_word[copy*8 +: 8] = select_parities[copy] ? odd_row[copy*8 +: 8] : even_row[copy*8 +: 8];
+    end
+    for (int copy = 0; copy < 2; copy++) begin
+      background_word[copy*16 +: 16] = lane_words[select_background_lanes[copy]][copy*16 +: 16];
+    end
+  end
+
+  assign exponent_return = data_background && !data_prefetch;
+
+  // pivot rows, two buffers by task parity. the buffers are packed and
+  // each row is written through its own decoded enable, so they stay plain
+  // registers and each read select copy keeps its own mux
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 6; index++) begin
+      if (data_background && data_prefetch && !data_prefetch_buffer && data_prefetch_term == 3'(index)) begin
+        even_pivot_rows[index] <= background_word;
+      end
+      if (data_background && data_prefetch && data_prefetch_buffer && data_prefetch_term == 3'(index)) begin
+        odd_pivot_rows[index] <= background_word;
+      end
     end
   end
 
@@ -395,23 +474,32 @@ module tps_factor #(
     operand_first <= data_term_first;
     operand_last <= data_term_last;
     operand_row <= data_term_dummy ? 32'd0 : row_word[31:0];
-    operand_pivot_row <= data_term_dummy ? 32'd0 : pivot_rows[data_parity][data_term];
+    operand_pivot_row <= data_term_dummy ? 32'd0 : pivot_row_word;
     operand_tag <= {data_subband, data_column, data_row, data_pivot_entry, data_parity};
     operand_dummy <= data_term_dummy;
     operand_diagonal <= row_word[61:32];
   end
 
   // covariance words: normalized off-diagonal starts, and diagonal starts
-  // with the load added
+  // with the load added. the load is added in two 16-bit halves, the carry
+  // of the low half registered
   logic               source_valid;
   logic               source_is_diagonal;
   logic [63:0]        source_value;
+  logic [29:0]        source_load;
   logic [3:0]         source_subband;
+  logic               low_valid;
+  logic               low_is_diagonal;
+  logic [16:0]        low_real;
+  logic [15:0]        low_real_high;
+  logic [13:0]        low_load_high;
+  logic [31:0]        low_imag;
+  logic [3:0]         low_subband;
   logic               value_valid;
   logic               value_is_diagonal;
   logic signed [32:0] value_real;
   logic signed [32:0] value_imag;
-  logic [5:0]         value_exponent;
+  logic [5:0]         value_exponents [2];
   logic               normal_valid;
   logic               normal_is_diagonal;
   logic signed [15:0] normal_real;
@@ -423,11 +511,13 @@ module tps_factor #(
   always_ff @(posedge clk) begin
     if (rst) begin
       source_valid <= 1'b0;
+      low_valid <= 1'b0;
       value_valid <= 1'b0;
       normal_valid <= 1'b0;
     end else begin
       source_valid <= data_source_read;
-      value_valid <= source_valid;
+      low_valid <= source_valid;
+      value_valid <= low_valid;
       normal_valid <= value_valid;
     end
   end
@@ -435,29 +525,42 @@ module tps_factor #(
   always_ff @(posedge clk) begin
     source_is_diagonal <= data_source_diagonal;
     source_value <= source_word;
+    source_load <= data_source_diagonal ? diagonal_load : 30'd0;
     source_subband <= data_subband;
-    value_is_diagonal <= source_is_diagonal;
-    value_exponent <= exponents[source_subband];
-    if (source_is_diagonal) begin
-      value_real <= 33'(signed'(source_value[31:0])) + 33'(diagonal_load);
-    end else begin
-      value_real <= 33'(signed'(source_value[31:0]));
-    end
-    value_imag <= 33'(signed'(source_value[63:32]));
+    low_is_diagonal <= source_is_diagonal;
+    low_real <= 17'(source_value[15:0]) + 17'(source_load[15:0]);
+    low_real_high <= source_value[31:16];
+    low_load_high <= source_load[29:16];
+    low_imag <= source_value[63:32];
+    low_subband <= source_subband;
+    value_is_diagonal <= low_is_diagonal;
+    value_real <= {17'(signed'(low_real_high)) + 17'(low_load_high) + 17'(low_real[16]), low_real[15:0]};
+    value_imag <= 33'(signed'(low_imag));
     normal_is_diagonal <= value_is_diagonal;
+  end
+
+  // one exponent copy for each shifter, kept apart in synthesis
+  for (genvar copy = 0; copy < 2; copy++) begin : g_exponent
+    logic [5:0] held;
+
+    (* keep *) always_ff @(posedge clk) begin
+      held <= exponents[low_subband];
+    end
+
+    assign value_exponents[copy] = held;
   end
 
   tps_factor_normalize u_normalize_real (
     .clk      (clk),
     .value    (value_real),
-    .exponent (value_exponent),
+    .exponent (value_exponents[0]),
     .normal   (normal_real)
   );
 
   tps_factor_normalize u_normalize_imag (
     .clk      (clk),
     .value    (value_imag),
-    .exponent (value_exponent),
+    .exponent (value_exponents[1]),
     .normal   (normal_imag)
   );
 
@@ -492,13 +595,12 @@ module tps_factor #(
   );
 
   // entry tags wait out the multiplier, and the diagonal start of a column 0
-  // entry follows the three stages added there
-  logic [29:0] delayed_diagonal_starts [3];
+  // entry follows the two stages added there
+  logic [29:0] delayed_diagonal_starts [2];
 
   always_ff @(posedge clk) begin
     delayed_diagonal_starts[0] <= diagonal_start;
     delayed_diagonal_starts[1] <= delayed_diagonal_starts[0];
-    delayed_diagonal_starts[2] <= delayed_diagonal_starts[1];
   end
 
   logic [11:0] entry_tags [7];
@@ -524,8 +626,18 @@ module tps_factor #(
   logic [8:0]  pivot_known;
   logic [3:0]  work_subband;
 
-  assign work_subband = entry_tags[6][11:8];
+  assign work_subband = entry_tags[5][11:8];
   assign pivot_ready = pivot_known[subband] && pivot_columns[subband] == column;
+
+  // the pivot of an entry is selected a stage ahead of the scaler, so the
+  // subband decode stays out of the scaler's shift
+  logic [16:0] entry_mantissa;
+  logic [2:0]  entry_half_shift;
+
+  always_ff @(posedge clk) begin
+    entry_mantissa <= pivot_mantissas[work_subband];
+    entry_half_shift <= pivot_half_shifts[work_subband];
+  end
 
   // scale, square and diagonal update
   logic        factor_valid;
@@ -543,9 +655,9 @@ module tps_factor #(
     .entry_valid     (work_valid),
     .work_real       (work_real),
     .work_imag       (work_imag),
-    .half_shift      (pivot_half_shifts[work_subband]),
-    .mantissa        (pivot_mantissas[work_subband]),
-    .diagonal        (entry_dummies[6] ? delayed_diagonal_starts[2] : entry_diagonals[6]),
+    .half_shift      (entry_half_shift),
+    .mantissa        (entry_mantissa),
+    .diagonal        (entry_dummies[6] ? delayed_diagonal_starts[1] : entry_diagonals[6]),
     .entry_tag       (entry_tags[6]),
     .factor_valid    (factor_valid),
     .factor          (factor),
@@ -567,12 +679,14 @@ module tps_factor #(
   logic [6:0]           write_address;
   logic [63:0]          write_data;
 
-  // the update comes a cycle after the factor is replaced by the next one,
-  // so the write-back takes a copy one cycle behind
+  // the update comes two cycles after the factor can be replaced by the
+  // next one, so the write-back takes a copy two cycles behind
+  logic [31:0] held_factor;
   logic [31:0] update_factor;
 
   always_ff @(posedge clk) begin
-    update_factor <= factor;
+    held_factor <= factor;
+    update_factor <= held_factor;
   end
 
   assign {update_subband, update_column, update_row, update_pivot} = update_tag[11:1];
@@ -684,20 +798,46 @@ module tps_factor #(
   assign new_half = {3'b000, exponents[result_subband], result_floored, 1'b0, result_half_shift, 1'b0, result_mantissa};
   assign old_half = {3'b000, exponents[result_subband], pivot_floors[result_subband], 1'b0, pivot_half_shifts[result_subband], 1'b0, pivot_mantissas[result_subband]};
 
+  // the store is written a cycle after the result, through one-hot enables
+  // decoded into registers, so the subband decode stays out of the store
+  logic [8:0]  store_write;
+  logic [16:0] store_mantissa;
+  logic [2:0]  store_half_shift;
+  logic        store_floored;
+  logic [2:0]  store_column;
+
   always_ff @(posedge clk) begin
-    if (rst || start) begin
-      pivot_known <= 9'd0;
-    end else if (result_valid) begin
-      pivot_known[result_subband] <= 1'b1;
+    for (int index = 0; index < 9; index++) begin
+      if (rst || start) begin
+        store_write[index] <= 1'b0;
+      end else begin
+        store_write[index] <= result_valid && result_subband == 4'(index);
+      end
+    end
+    store_mantissa <= result_mantissa;
+    store_half_shift <= result_half_shift;
+    store_floored <= result_floored;
+    store_column <= result_column;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 9; index++) begin
+      if (rst || start) begin
+        pivot_known[index] <= 1'b0;
+      end else if (store_write[index]) begin
+        pivot_known[index] <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (result_valid) begin
-      pivot_mantissas[result_subband] <= result_mantissa;
-      pivot_half_shifts[result_subband] <= result_half_shift;
-      pivot_floors[result_subband] <= result_floored;
-      pivot_columns[result_subband] <= result_column;
+    for (int index = 0; index < 9; index++) begin
+      if (store_write[index]) begin
+        pivot_mantissas[index] <= store_mantissa;
+        pivot_half_shifts[index] <= store_half_shift;
+        pivot_floors[index] <= store_floored;
+        pivot_columns[index] <= store_column;
+      end
     end
   end
 
@@ -752,8 +892,8 @@ module tps_factor #(
     end
   end
 
-  // the last entry reaches the queue 21 cycles after its issue
-  localparam logic [4:0] DRAIN_CYCLES = 5'd25;
+  // the last entry reaches the queue 24 cycles after its issue
+  localparam logic [4:0] DRAIN_CYCLES = 5'd28;
 
   logic [4:0] drain;
 
@@ -765,6 +905,6 @@ module tps_factor #(
     end
   end
 
-  assign finish = busy && !running && drain == DRAIN_CYCLES && exponents_finished && queue_count == 3'd0 && rsqrt_idle && !result_valid && !pending_valid && !bank_we;
+  assign finish = busy && !running && drain == DRAIN_CYCLES && exponents_finished && queue_count == 3'd0 && rsqrt_idle && !result_valid && store_write == 9'd0 && !pending_valid && !bank_we;
 
 endmodule

@@ -55,14 +55,30 @@ module tps_factor_exponent (
   assign read_subband = subband;
   assign read_diagonal = issued[2:0];
 
-  // diagonal with load, one stage after the lane select
+  // diagonal with load, added in two 16-bit halves after the lane select.
+  // the load is copied next to the adder, which is safe because the first
+  // diagonal returns several cycles after the start
+  logic [29:0] load;
+  logic        low_valid;
+  logic        low_first;
+  logic        low_last;
+  logic [16:0] low_sum;
+  logic [15:0] value_high;
+  logic [13:0] load_high;
+
   always_ff @(posedge clk) begin
+    load <= diagonal_load;
     value <= return_value;
     value_first <= returned == 4'd0;
     value_last <= returned == 4'd7;
-    sum <= 33'(signed'(value)) + 33'(diagonal_load);
-    sum_first <= value_first;
-    sum_last <= value_last;
+    low_sum <= 17'(value[15:0]) + 17'(load[15:0]);
+    value_high <= value[31:16];
+    load_high <= load[29:16];
+    low_first <= value_first;
+    low_last <= value_last;
+    sum <= {17'(signed'(value_high)) + 17'(load_high) + 17'(low_sum[16]), low_sum[15:0]};
+    sum_first <= low_first;
+    sum_last <= low_last;
   end
 
   always_ff @(posedge clk) begin
@@ -116,6 +132,7 @@ module tps_factor_exponent (
       issued <= 4'd0;
       returned <= 4'd0;
       value_valid <= 1'b0;
+      low_valid <= 1'b0;
       sum_valid <= 1'b0;
       length_valid <= 1'b0;
       magnitude_valid <= 1'b0;
@@ -125,7 +142,8 @@ module tps_factor_exponent (
       finished <= 1'b0;
     end else begin
       value_valid <= return_valid;
-      sum_valid <= value_valid;
+      low_valid <= value_valid;
+      sum_valid <= low_valid;
       length_valid <= sum_valid && sum_last;
       magnitude_valid <= length_valid;
       exponent_valid <= magnitude_valid;

@@ -30,24 +30,42 @@ module tps_factor_mac (
   assign u = pivot_row_value[15:0];
   assign v = -17'(signed'(pivot_row_value[31:16]));
 
-  // pre-add
+  // pre-add, in two copies of each sum. each copy feeds one pair of
+  // pieces, and the copies are kept apart because synthesis would merge
+  // equal registers back into one wide fanout
   logic               sum_valid;
   logic               sum_first;
   logic               sum_last;
-  logic signed [15:0] sum_x;
-  logic signed [15:0] sum_y;
-  logic signed [15:0] sum_u;
-  logic signed [16:0] sum_xy;
-  logic signed [16:0] sum_vu;
-  logic signed [16:0] sum_uv;
+  logic signed [15:0] sum_x [2];
+  logic signed [15:0] sum_y [2];
+  logic signed [15:0] sum_u [2];
+  logic signed [16:0] sum_xy [2];
+  logic signed [16:0] sum_vu [2];
+  logic signed [16:0] sum_uv [2];
 
-  always_ff @(posedge clk) begin
-    sum_x <= x;
-    sum_y <= y;
-    sum_u <= u;
-    sum_xy <= 17'(x) + 17'(y);
-    sum_vu <= v - 17'(u);
-    sum_uv <= 17'(u) + v;
+  for (genvar copy = 0; copy < 2; copy++) begin : g_sum
+    logic signed [15:0] held_x;
+    logic signed [15:0] held_y;
+    logic signed [15:0] held_u;
+    logic signed [16:0] held_xy;
+    logic signed [16:0] held_vu;
+    logic signed [16:0] held_uv;
+
+    (* keep *) always_ff @(posedge clk) begin
+      held_x <= x;
+      held_y <= y;
+      held_u <= u;
+      held_xy <= 17'(x) + 17'(y);
+      held_vu <= v - 17'(u);
+      held_uv <= 17'(u) + v;
+    end
+
+    assign sum_x[copy] = held_x;
+    assign sum_y[copy] = held_y;
+    assign sum_u[copy] = held_u;
+    assign sum_xy[copy] = held_xy;
+    assign sum_vu[copy] = held_vu;
+    assign sum_uv[copy] = held_uv;
   end
 
   // multiply, as products of bytes of the 16-bit operand and the low nine
@@ -69,9 +87,9 @@ module tps_factor_mac (
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < 4; index++) begin
-      k1_pieces[index] <= piece(sum_u, sum_xy, index);
-      k2_pieces[index] <= piece(sum_x, sum_vu, index);
-      k3_pieces[index] <= piece(sum_y, sum_uv, index);
+      k1_pieces[index] <= piece(sum_u[index/2], sum_xy[index%2], index);
+      k2_pieces[index] <= piece(sum_x[index/2], sum_vu[index%2], index);
+      k3_pieces[index] <= piece(sum_y[index/2], sum_uv[index%2], index);
     end
   end
 
@@ -107,51 +125,63 @@ module tps_factor_mac (
     k3 <= (33'(k3_high) <<< 9) + 33'(k3_low);
   end
 
-  // combine
+  // combine, low 18 bits first. the high part of each term is formed a
+  // cycle later with the carry of the low part, in step with the high half
+  // of the accumulator
   logic               term_ready;
-  logic               combine_first;
+  logic               combine_first_real;
+  logic               combine_first_imag;
   logic               combine_last;
-  logic signed [33:0] term_real;
-  logic signed [33:0] term_imag;
+  logic [18:0]        term_real_low;
+  logic [18:0]        term_imag_low;
+  logic signed [14:0] k1_top;
+  logic signed [14:0] k2_top;
+  logic signed [14:0] k3_top;
 
   always_ff @(posedge clk) begin
-    term_real <= 34'(k1) - 34'(k3);
-    term_imag <= 34'(k1) + 34'(k2);
+    term_real_low <= {1'b0, k1[17:0]} - {1'b0, k3[17:0]};
+    term_imag_low <= {1'b0, k1[17:0]} + {1'b0, k2[17:0]};
+    k1_top <= k1[32:18];
+    k2_top <= k2[32:18];
+    k3_top <= k3[32:18];
   end
 
-  // the start value is held for the entry's first term; it follows the two
-  // stages added in the multiplier
-  logic signed [15:0] held_init_real;
-  logic signed [15:0] held_init_imag;
+  // the start value is held for the entry's first term; it follows the
+  // stage added in the multiplier
   logic signed [15:0] delayed_init_real;
   logic signed [15:0] delayed_init_imag;
 
   always_ff @(posedge clk) begin
-    held_init_real <= init_real;
-    held_init_imag <= init_imag;
-    delayed_init_real <= held_init_real;
-    delayed_init_imag <= held_init_imag;
+    delayed_init_real <= init_real;
+    delayed_init_imag <= init_imag;
   end
 
   // accumulate in two 18-bit halves, the high half one cycle behind with
   // the borrow of the low half. the low half is held one more cycle so that
-  // both halves of a result are read together
-  logic [17:0]        start_real_low;
-  logic [17:0]        start_imag_low;
-  logic signed [18:0] difference_real_low;
-  logic signed [18:0] difference_imag_low;
+  // both halves of a result are read together. both sources of each half
+  // are subtracted and the first flag picks a difference, so the flag's
+  // fanout stays off the carry path
+  logic [18:0]        first_real_low;
+  logic [18:0]        first_imag_low;
+  logic [18:0]        next_real_low;
+  logic [18:0]        next_imag_low;
+  logic [18:0]        difference_real_low;
+  logic [18:0]        difference_imag_low;
   logic [17:0]        accumulator_real_low;
   logic [17:0]        accumulator_imag_low;
   logic [17:0]        result_real_low;
   logic [17:0]        result_imag_low;
 
-  assign start_real_low = combine_first ? {delayed_init_real[2:0], 15'd0} : accumulator_real_low;
-  assign start_imag_low = combine_first ? {delayed_init_imag[2:0], 15'd0} : accumulator_imag_low;
-  assign difference_real_low = signed'({1'b0, start_real_low}) - signed'({1'b0, term_real[17:0]});
-  assign difference_imag_low = signed'({1'b0, start_imag_low}) - signed'({1'b0, term_imag[17:0]});
+  assign first_real_low = {1'b0, delayed_init_real[2:0], 15'd0} - {1'b0, term_real_low[17:0]};
+  assign first_imag_low = {1'b0, delayed_init_imag[2:0], 15'd0} - {1'b0, term_imag_low[17:0]};
+  assign next_real_low = {1'b0, accumulator_real_low} - {1'b0, term_real_low[17:0]};
+  assign next_imag_low = {1'b0, accumulator_imag_low} - {1'b0, term_imag_low[17:0]};
+  assign difference_real_low = combine_first_real ? first_real_low : next_real_low;
+  assign difference_imag_low = combine_first_imag ? first_imag_low : next_imag_low;
 
   logic               high_ready;
-  logic               high_first;
+  logic               high_first_real;
+  logic               high_first_imag;
   logic               high_last;
   logic signed [15:0] high_term_real;
   logic signed [15:0] high_term_imag;
@@ -165,10 +195,9 @@ module tps_factor_mac (
       accumulator_real_low <= difference_real_low[17:0];
       accumulator_imag_low <= difference_imag_low[17:0];
     end
-    high_first <= combine_first;
     high_last <= combine_last;
-    high_term_real <= term_real[33:18];
-    high_term_imag <= term_imag[33:18];
+    high_term_real <= 16'(k1_top) - 16'(k3_top) - 16'(term_real_low[18]);
+    high_term_imag <= 16'(k1_top) + 16'(k2_top) + 16'(term_imag_low[18]);
     borrow_real <= difference_real_low[18];
     borrow_imag <= difference_imag_low[18];
     high_init_real <= 18'(delayed_init_real >>> 3);
@@ -177,18 +206,22 @@ module tps_factor_mac (
     result_imag_low <= accumulator_imag_low;
   end
 
-  logic signed [17:0] start_real_high;
-  logic signed [17:0] start_imag_high;
+  logic signed [17:0] first_real_high;
+  logic signed [17:0] first_imag_high;
+  logic signed [17:0] next_real_high;
+  logic signed [17:0] next_imag_high;
   logic signed [17:0] accumulator_real_high;
   logic signed [17:0] accumulator_imag_high;
 
-  assign start_real_high = high_first ? high_init_real : accumulator_real_high;
-  assign start_imag_high = high_first ? high_init_imag : accumulator_imag_high;
+  assign first_real_high = high_init_real - 18'(high_term_real) - 18'(borrow_real);
+  assign first_imag_high = high_init_imag - 18'(high_term_imag) - 18'(borrow_imag);
+  assign next_real_high = accumulator_real_high - 18'(high_term_real) - 18'(borrow_real);
+  assign next_imag_high = accumulator_imag_high - 18'(high_term_imag) - 18'(borrow_imag);
 
   always_ff @(posedge clk) begin
     if (high_ready) begin
-      accumulator_real_high <= start_real_high - 18'(high_term_real) - 18'(borrow_real);
-      accumulator_imag_high <= start_imag_high - 18'(high_term_imag) - 18'(borrow_imag);
+      accumulator_real_high <= high_first_real ? first_real_high : next_real_high;
+      accumulator_imag_high <= high_first_imag ? first_imag_high : next_imag_high;
     end
   end
 
@@ -212,6 +245,14 @@ module tps_factor_mac (
     end
   end
 
+  // first flags, one copy for each accumulator, kept apart in synthesis
+  (* keep *) always_ff @(posedge clk) begin
+    combine_first_real <= product_first;
+    combine_first_imag <= product_first;
+    high_first_real <= combine_first_real;
+    high_first_imag <= combine_first_imag;
+  end
+
   always_ff @(posedge clk) begin
     sum_first <= term_first;
     sum_last <= term_last;
@@ -221,7 +262,6 @@ module tps_factor_mac (
     partial_last <= piece_last;
     product_first <= partial_first;
     product_last <= partial_last;
-    combine_first <= product_first;
     combine_last <= product_last;
   end
 

@@ -121,13 +121,15 @@ module tps_factor_rsqrt #(
     end
   end
 
-  // newton steps, twelve cycles a pivot. a multiply takes two steps,
-  // partial products of the low nine and high nine bits of the second
-  // operand and then their sum. a pivot goes to the first free of two
-  // cores, at least six cycles after the last start, so that results stay
-  // as far apart as the pivot store expects. the step is one hot so that
-  // the operand select in front of each multiplier stays shallow
-  localparam int CORES = 2;
+  // newton steps, fifteen cycles a pivot. a multiply takes three steps:
+  // partial products of the three 6-bit parts of the second operand, their
+  // sum, and the next operands from that sum. operands are
+  // loaded into registers a step ahead, so each multiplier is fed straight
+  // from flops. a pivot goes to the first free of three cores, at least six
+  // cycles after the last start, so that results stay as far apart as the
+  // pivot store expects
+  localparam int CORES = 3;
+  localparam int STEPS = 15;
 
   logic [CORES-1:0] core_busy;
   logic [CORES-1:0] core_free;
@@ -155,66 +157,91 @@ module tps_factor_rsqrt #(
   logic [TAG_BITS-1:0] core_tag [CORES];
 
   for (genvar core = 0; core < CORES; core++) begin : g_core
-    logic [11:0] step;
-    logic [15:0] normal;
-    logic [16:0] seed;
-    logic [17:0] square;
-    logic [16:0] estimate;
-    logic [17:0] correction;
-    logic [35:0] product;
-    logic [17:0] multiplier_a;
-    logic [17:0] multiplier_b;
-    logic [26:0] partial_low;
-    logic [26:0] partial_high;
-    logic [35:0] partial_sum;
+    logic [STEPS-1:0] step;
+    logic [15:0]      normal;
+    logic [16:0]      seed;
+    logic [16:0]      estimate;
+    logic [35:0]      product;
+    logic [16:0]      multiplicands [3];
+    logic [17:0]      multiplier_b;
+    logic [23:0]      partials [3];
 
-    assign core_free[core] = !core_busy[core] || step[11];
+    assign core_free[core] = !core_busy[core] || step[STEPS-1];
     assign core_early[core] = |step[4:0];
-    assign core_last[core] = step[11];
+    assign core_last[core] = step[STEPS-1];
+    assign core_mantissa[core] = product[33:17];
 
-    assign multiplier_a = ({18{step[0] || step[7]}} & 18'(normal))
-                        | ({18{step[3]}} & 18'(seed))
-                        | ({18{step[5]}} & 18'(product[33:17]))
-                        | ({18{step[10]}} & 18'(estimate));
-    assign multiplier_b = ({18{step[0]}} & square)
-                        | ({18{step[3] || step[10]}} & correction)
-                        | ({18{step[5]}} & 18'(product[33:17]))
-                        | ({18{step[7]}} & product[33:16]);
-    assign partial_sum = (36'(partial_high) << 9) + 36'(partial_low);
-    assign core_mantissa[core] = partial_sum[33:17];
-
+    // operand load steps
     always_ff @(posedge clk) begin
       if (core_start[core]) begin
         normal <= table_normal;
         seed <= table_seed;
-        square <= table_square;
         core_half_shift[core] <= table_half_shift;
         core_floored[core] <= table_floored;
         core_tag[core] <= table_tag;
+        multiplier_b <= table_square;
       end
-      partial_low <= multiplier_a * multiplier_b[8:0];
-      partial_high <= multiplier_a * multiplier_b[17:9];
-      if (step[1] || step[4] || step[6] || step[8]) begin
-        product <= partial_sum;
-      end
-      if (step[2] || step[9]) begin
-        correction <= THREE - product[33:16];
+      if (step[2]) begin
+        multiplier_b <= THREE - product[33:16];
       end
       if (step[5]) begin
         estimate <= product[33:17];
+        multiplier_b <= 18'(product[33:17]);
+      end
+      if (step[8]) begin
+        multiplier_b <= product[33:16];
+      end
+      if (step[11]) begin
+        multiplier_b <= THREE - product[33:16];
+      end
+    end
+
+    // the first operand is loaded into one register for each part, kept
+    // apart in synthesis so that each copy feeds a single multiplier
+    for (genvar part = 0; part < 3; part++) begin : g_part
+      logic [16:0] copy;
+
+      (* keep *) always_ff @(posedge clk) begin
+        if (core_start[core]) begin
+          copy <= 17'(table_normal);
+        end
+        if (step[2]) begin
+          copy <= seed;
+        end
+        if (step[5]) begin
+          copy <= product[33:17];
+        end
+        if (step[8]) begin
+          copy <= 17'(normal);
+        end
+        if (step[11]) begin
+          copy <= estimate;
+        end
+      end
+
+      assign multiplicands[part] = copy;
+    end
+
+    // multiply and sum
+    always_ff @(posedge clk) begin
+      for (int part = 0; part < 3; part++) begin
+        partials[part] <= multiplicands[part] * multiplier_b[part*6 +: 6];
+      end
+      if (step[1] || step[4] || step[7] || step[10] || step[13]) begin
+        product <= (36'(partials[2]) << 12) + (36'(partials[1]) << 6) + 36'(partials[0]);
       end
     end
 
     always_ff @(posedge clk) begin
       if (rst) begin
         core_busy[core] <= 1'b0;
-        step <= 12'd0;
+        step <= '0;
       end else if (core_start[core]) begin
         core_busy[core] <= 1'b1;
-        step <= 12'd1;
-      end else if (step[11]) begin
+        step <= STEPS'(1);
+      end else if (step[STEPS-1]) begin
         core_busy[core] <= 1'b0;
-        step <= 12'd0;
+        step <= '0;
       end else begin
         step <= step << 1;
       end

@@ -62,32 +62,78 @@ module tps_factor_scale #(
     end
   end
 
-  // operand select, real part then imaginary part
+  // operand select, real part then imaginary part. the operand is kept in
+  // 6-bit quarters, the top one signed
   logic               operand_valid;
   logic               operand_imag;
   logic               next_imag;
   logic               select_imag;
-  logic signed [23:0] operand;
-  logic [16:0]        operand_mantissa;
+  logic [5:0]         operand_quarters [4];
+  logic [16:0]        mantissas [4];
 
   // select_imag is next_imag held in a register of its own, so the operand
   // register has a single mux in front of it
   assign next_imag = operand_valid && !operand_imag;
 
   always_ff @(posedge clk) begin
-    operand <= select_imag ? scaled_imag : scaled_real;
-    operand_mantissa <= scaled_mantissa;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      operand_quarters[quarter] <= select_imag ? scaled_imag[quarter*6 +: 6] : scaled_real[quarter*6 +: 6];
+    end
   end
 
-  // partial products
+  // one mantissa copy for each quarter, kept apart in synthesis
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_mantissa
+    logic [16:0] copy;
+
+    (* keep *) always_ff @(posedge clk) begin
+      copy <= scaled_mantissa;
+    end
+
+    assign mantissas[quarter] = copy;
+  end
+
+  // products of each quarter with the low nine and high eight bits of the
+  // mantissa
+  function automatic logic signed [16:0] piece(input logic [5:0] quarter, input logic top, input logic [8:0] half);
+    logic signed [6:0] a;
+    logic signed [9:0] b;
+    a = top ? 7'(signed'(quarter)) : signed'({1'b0, quarter});
+    b = signed'({1'b0, half});
+    return 17'(a * b);
+  endfunction
+
+  logic               piece_valid;
+  logic               piece_imag;
+  logic signed [16:0] pieces [4][2];
+
+  always_ff @(posedge clk) begin
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      for (int half = 0; half < 2; half++) begin
+        pieces[quarter][half] <= piece(operand_quarters[quarter], quarter == 3, half == 1 ? {1'b0, mantissas[quarter][16:9]} : mantissas[quarter][8:0]);
+      end
+    end
+  end
+
+  // quarter times mantissa
+  logic               row_valid;
+  logic               row_imag;
+  logic signed [23:0] rows [4];
+
+  always_ff @(posedge clk) begin
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      rows[quarter] <= (24'(pieces[quarter][1]) <<< 9) + 24'(pieces[quarter][0]);
+    end
+  end
+
+  // partial products of the operand halves
   logic               partial_valid;
   logic               partial_imag;
   logic signed [28:0] partial_high;
   logic [28:0]        partial_low;
 
   always_ff @(posedge clk) begin
-    partial_high <= signed'(operand[23:12]) * signed'({1'b0, operand_mantissa});
-    partial_low <= operand[11:0] * operand_mantissa;
+    partial_high <= (29'(rows[3]) <<< 6) + 29'(rows[2]);
+    partial_low <= (29'(rows[1]) << 6) + 29'(rows[0]);
   end
 
   // the product is high * 2^12 + low. rounded to Q1.15 it is the high
@@ -139,12 +185,16 @@ module tps_factor_scale #(
 
   // tags follow the entry
   logic [TAG_BITS-1:0] operand_tag;
+  logic [TAG_BITS-1:0] piece_tag;
+  logic [TAG_BITS-1:0] row_tag;
   logic [TAG_BITS-1:0] partial_tag;
   logic [TAG_BITS-1:0] sum_tag;
   logic [TAG_BITS-1:0] part_tag;
   logic [TAG_BITS-1:0] halves_tag;
   logic [TAG_BITS-1:0] square_tag;
   logic [29:0]         operand_diagonal;
+  logic [29:0]         piece_diagonal;
+  logic [29:0]         row_diagonal;
   logic [29:0]         partial_diagonal;
   logic [29:0]         sum_diagonal;
   logic [29:0]         part_diagonal;
@@ -153,13 +203,17 @@ module tps_factor_scale #(
 
   always_ff @(posedge clk) begin
     operand_tag <= scaled_tag;
-    partial_tag <= operand_tag;
+    piece_tag <= operand_tag;
+    row_tag <= piece_tag;
+    partial_tag <= row_tag;
     sum_tag <= partial_tag;
     part_tag <= sum_tag;
     halves_tag <= part_tag;
     square_tag <= halves_tag;
     operand_diagonal <= scaled_diagonal;
-    partial_diagonal <= operand_diagonal;
+    piece_diagonal <= operand_diagonal;
+    row_diagonal <= piece_diagonal;
+    partial_diagonal <= row_diagonal;
     sum_diagonal <= partial_diagonal;
     part_diagonal <= sum_diagonal;
     halves_diagonal <= part_diagonal;
@@ -188,15 +242,32 @@ module tps_factor_scale #(
     square <= (30'(square_high) << 16) + (30'(square_cross) << 9) + 30'(square_low);
   end
 
-  logic signed [31:0] less_real;
+  // diagonal less both squares, in 16-bit halves. the low half and its
+  // borrow lead, and the high half follows a cycle behind
+  logic [16:0]        less_real_low;
+  logic [13:0]        less_diagonal_high;
+  logic [13:0]        less_square_high;
+  logic               both_valid;
+  logic [16:0]        less_both_low;
+  logic signed [16:0] less_real_high;
+  logic [13:0]        less_imag_high;
+  logic [TAG_BITS-1:0] both_tag;
   logic signed [32:0] less_both;
 
   always_ff @(posedge clk) begin
     if (square_valid && !square_imag) begin
-      less_real <= signed'({2'b00, diagonal_at_square}) - signed'({2'b00, square});
+      less_real_low <= {1'b0, diagonal_at_square[15:0]} - {1'b0, square[15:0]};
+      less_diagonal_high <= diagonal_at_square[29:16];
+      less_square_high <= square[29:16];
     end
     if (square_valid && square_imag) begin
-      less_both <= 33'(less_real) - signed'({3'b000, square});
+      less_both_low <= {1'b0, less_real_low[15:0]} - {1'b0, square[15:0]};
+      less_real_high <= 17'(less_diagonal_high) - 17'(less_square_high) - 17'(less_real_low[16]);
+      less_imag_high <= square[29:16];
+      both_tag <= square_tag;
+    end
+    if (both_valid) begin
+      less_both <= {less_real_high - 17'(less_imag_high) - 17'(less_both_low[16]), less_both_low[15:0]};
     end
   end
 
@@ -211,6 +282,10 @@ module tps_factor_scale #(
       operand_valid <= 1'b0;
       operand_imag <= 1'b0;
       select_imag <= 1'b0;
+      piece_valid <= 1'b0;
+      piece_imag <= 1'b0;
+      row_valid <= 1'b0;
+      row_imag <= 1'b0;
       partial_valid <= 1'b0;
       partial_imag <= 1'b0;
       sum_valid <= 1'b0;
@@ -222,14 +297,19 @@ module tps_factor_scale #(
       square_valid <= 1'b0;
       square_imag <= 1'b0;
       factor_valid <= 1'b0;
+      both_valid <= 1'b0;
       update_valid <= 1'b0;
     end else begin
       scaled_valid <= entry_valid;
       operand_valid <= scaled_valid || next_imag;
       operand_imag <= next_imag;
       select_imag <= (scaled_valid || next_imag) && !next_imag;
-      partial_valid <= operand_valid;
-      partial_imag <= operand_imag;
+      piece_valid <= operand_valid;
+      piece_imag <= operand_imag;
+      row_valid <= piece_valid;
+      row_imag <= piece_imag;
+      partial_valid <= row_valid;
+      partial_imag <= row_imag;
       sum_valid <= partial_valid;
       sum_imag <= partial_imag;
       part_valid <= sum_valid;
@@ -239,7 +319,8 @@ module tps_factor_scale #(
       square_valid <= halves_valid;
       square_imag <= halves_imag;
       factor_valid <= part_valid && part_imag;
-      update_valid <= square_valid && square_imag;
+      both_valid <= square_valid && square_imag;
+      update_valid <= both_valid;
     end
   end
 
@@ -247,8 +328,8 @@ module tps_factor_scale #(
     if (part_valid && part_imag) begin
       factor_tag <= part_tag;
     end
-    if (square_valid && square_imag) begin
-      update_tag <= square_tag;
+    if (both_valid) begin
+      update_tag <= both_tag;
     end
   end
 

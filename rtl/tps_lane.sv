@@ -105,8 +105,11 @@ module tps_lane #(
   logic [3:0]         shift_4;
   logic [3:0]         shift_5;
   logic [3:0]         shift_6;
+  logic [3:0]         shift_6_inverse;
   logic [21:0]        first;
   logic [21:0]        second;
+  logic [21:0]        first_inverse;
+  logic [21:0]        second_inverse;
   logic signed [6:0]  first_real_low;
   logic signed [6:0]  first_imag_low;
   logic signed [6:0]  second_real_low;
@@ -115,6 +118,14 @@ module tps_lane #(
   logic signed [4:0]  first_imag_high;
   logic signed [4:0]  second_real_high;
   logic signed [4:0]  second_imag_high;
+  logic signed [6:0]  cross_first_real_low;
+  logic signed [6:0]  cross_first_imag_low;
+  logic signed [6:0]  cross_second_real_low;
+  logic signed [6:0]  cross_second_imag_low;
+  logic signed [4:0]  cross_first_real_high;
+  logic signed [4:0]  cross_first_imag_high;
+  logic signed [4:0]  cross_second_real_high;
+  logic signed [4:0]  cross_second_imag_high;
   logic signed [12:0] real_real_low_low;
   logic signed [10:0] real_real_low_high;
   logic signed [10:0] real_real_high_low;
@@ -132,10 +143,12 @@ module tps_lane #(
   logic signed [10:0] real_imag_high_low;
   logic signed [9:0]  real_imag_high_high;
   logic signed [13:0] real_weight_0;
-  logic signed [12:0] real_weight_6;
+  logic signed [11:0] real_weight_6_real;
+  logic signed [11:0] real_weight_6_imag;
   logic signed [10:0] real_weight_12;
   logic signed [13:0] imag_weight_0;
-  logic signed [12:0] imag_weight_6;
+  logic signed [11:0] imag_weight_6_plus;
+  logic signed [11:0] imag_weight_6_minus;
   logic signed [10:0] imag_weight_12;
   logic signed [19:0] real_partial;
   logic signed [19:0] imag_partial;
@@ -180,6 +193,10 @@ module tps_lane #(
   logic signed [31:0] base_imag;
   logic signed [32:0] step_real;
   logic signed [32:0] step_imag;
+  logic signed [31:0] base_next_real;
+  logic signed [31:0] base_next_imag;
+  logic signed [32:0] step_next_real;
+  logic signed [32:0] step_next_imag;
   logic [11:0]        sum_low_real;
   logic [11:0]        sum_low_imag;
   logic [11:0]        sum_middle_real;
@@ -263,6 +280,8 @@ module tps_lane #(
     shift_1 <= shift_q;
     first <= first_options[slot];
     second <= second_options[slot];
+    first_inverse <= ~first_options[slot];
+    second_inverse <= ~second_options[slot];
   end
 
   // each 11-bit operand is split into a signed high part and an unsigned
@@ -276,6 +295,19 @@ module tps_lane #(
   assign first_imag_high = first[21:17];
   assign second_real_high = second[10:6];
   assign second_imag_high = second[21:17];
+
+  // cross products
+  // the real by imaginary products take their operands from a second copy
+  // of the operand registers, which halves the load on each register bit.
+  // the copy is held inverted, so that synthesis cannot merge it back.
+  assign cross_first_real_low = {1'b0, ~first_inverse[5:0]};
+  assign cross_first_imag_low = {1'b0, ~first_inverse[16:11]};
+  assign cross_second_real_low = {1'b0, ~second_inverse[5:0]};
+  assign cross_second_imag_low = {1'b0, ~second_inverse[16:11]};
+  assign cross_first_real_high = ~first_inverse[10:6];
+  assign cross_first_imag_high = ~first_inverse[21:17];
+  assign cross_second_real_high = ~second_inverse[10:6];
+  assign cross_second_imag_high = ~second_inverse[21:17];
 
   // partial products
   always_ff @(posedge clk) begin
@@ -294,14 +326,14 @@ module tps_lane #(
     imag_imag_low_high <= first_imag_low * second_imag_high;
     imag_imag_high_low <= first_imag_high * second_imag_low;
     imag_imag_high_high <= first_imag_high * second_imag_high;
-    imag_real_low_low <= first_imag_low * second_real_low;
-    imag_real_low_high <= first_imag_low * second_real_high;
-    imag_real_high_low <= first_imag_high * second_real_low;
-    imag_real_high_high <= first_imag_high * second_real_high;
-    real_imag_low_low <= first_real_low * second_imag_low;
-    real_imag_low_high <= first_real_low * second_imag_high;
-    real_imag_high_low <= first_real_high * second_imag_low;
-    real_imag_high_high <= first_real_high * second_imag_high;
+    imag_real_low_low <= cross_first_imag_low * cross_second_real_low;
+    imag_real_low_high <= cross_first_imag_low * cross_second_real_high;
+    imag_real_high_low <= cross_first_imag_high * cross_second_real_low;
+    imag_real_high_high <= cross_first_imag_high * cross_second_real_high;
+    real_imag_low_low <= cross_first_real_low * cross_second_imag_low;
+    real_imag_low_high <= cross_first_real_low * cross_second_imag_high;
+    real_imag_high_low <= cross_first_real_high * cross_second_imag_low;
+    real_imag_high_high <= cross_first_real_high * cross_second_imag_high;
   end
 
   // sums by weight, read address to the bank
@@ -314,10 +346,12 @@ module tps_lane #(
     read_address <= address_2;
     shift_3 <= shift_2;
     real_weight_0 <= real_real_low_low + imag_imag_low_low;
-    real_weight_6 <= real_real_low_high + real_real_high_low + imag_imag_low_high + imag_imag_high_low;
+    real_weight_6_real <= real_real_low_high + real_real_high_low;
+    real_weight_6_imag <= imag_imag_low_high + imag_imag_high_low;
     real_weight_12 <= real_real_high_high + imag_imag_high_high;
     imag_weight_0 <= imag_real_low_low - real_imag_low_low;
-    imag_weight_6 <= imag_real_low_high + imag_real_high_low - real_imag_low_high - real_imag_high_low;
+    imag_weight_6_plus <= imag_real_low_high + imag_real_high_low;
+    imag_weight_6_minus <= real_imag_low_high + real_imag_high_low;
     imag_weight_12 <= imag_real_high_high - real_imag_high_high;
   end
 
@@ -330,8 +364,8 @@ module tps_lane #(
     end
     address_4 <= read_address;
     shift_4 <= shift_3;
-    real_partial <= real_weight_0 + (real_weight_6 <<< 6);
-    imag_partial <= imag_weight_0 + (imag_weight_6 <<< 6);
+    real_partial <= real_weight_0 + ((real_weight_6_real + real_weight_6_imag) <<< 6);
+    imag_partial <= imag_weight_0 + ((imag_weight_6_plus - imag_weight_6_minus) <<< 6);
     real_top <= real_weight_12;
     imag_top <= imag_weight_12;
   end
@@ -372,6 +406,7 @@ module tps_lane #(
     end
     address_6 <= address_5;
     shift_6 <= shift_5;
+    shift_6_inverse <= ~shift_5;
     held_real <= old_real;
     held_imag <= old_imag;
     difference_low_real <= low_real[10:0];
@@ -406,6 +441,15 @@ module tps_lane #(
     difference_low_imag
   };
 
+  // the imaginary shifter takes an inverted copy of the shift amount, for
+  // the same reason as the operand copies
+  assign base_next_real = operation_6 == SWEEP ? 32'sd0 : held_real;
+  assign base_next_imag = operation_6 == SWEEP ? 32'sd0 : held_imag;
+  assign step_next_real = operation_6 == UPDATE ? difference_real >>> shift_6 : 33'sd0;
+  assign step_next_imag = operation_6 == UPDATE ? difference_imag >>> ~shift_6_inverse : 33'sd0;
+
+  // the low third of the sum is added here, so that its carry comes
+  // straight from a register in the next stage
   always_ff @(posedge clk) begin
     if (rst) begin
       operation_7 <= NONE;
@@ -413,25 +457,15 @@ module tps_lane #(
       operation_7 <= operation_6;
     end
     address_7 <= address_6;
-    if (operation_6 == SWEEP) begin
-      base_real <= 32'sd0;
-      base_imag <= 32'sd0;
-    end else begin
-      base_real <= held_real;
-      base_imag <= held_imag;
-    end
-    if (operation_6 == UPDATE) begin
-      step_real <= difference_real >>> shift_6;
-      step_imag <= difference_imag >>> shift_6;
-    end else begin
-      step_real <= 33'sd0;
-      step_imag <= 33'sd0;
-    end
+    base_real <= base_next_real;
+    base_imag <= base_next_imag;
+    step_real <= step_next_real;
+    step_imag <= step_next_imag;
+    sum_low_real <= {1'b0, base_next_real[10:0]} + {1'b0, step_next_real[10:0]};
+    sum_low_imag <= {1'b0, base_next_imag[10:0]} + {1'b0, step_next_imag[10:0]};
   end
 
   // add into the write register in thirds, the upper two selected by the carries
-  assign sum_low_real = {1'b0, base_real[10:0]} + {1'b0, step_real[10:0]};
-  assign sum_low_imag = {1'b0, base_imag[10:0]} + {1'b0, step_imag[10:0]};
   assign sum_middle_real = {1'b0, base_real[21:11]} + {1'b0, step_real[21:11]};
   assign sum_middle_imag = {1'b0, base_imag[21:11]} + {1'b0, step_imag[21:11]};
   assign sum_middle_carry_real = {1'b0, base_real[21:11]} + {1'b0, step_real[21:11]} + 12'd1;

@@ -87,6 +87,8 @@ module tps_report (
   logic        token_pop;
 
   body_t       body_store [BODY_WORDS];
+  body_t       body_in;
+  logic [BODY_WORDS-1:0] body_write;
   logic [3:0]  body_count;
   logic        sequence_complete;
   logic        sequence_last;
@@ -112,6 +114,9 @@ module tps_report (
   logic [4:0]  queue_read;
   logic [4:0]  queue_count;
   logic        queue_push;
+  logic        staged;
+  logic [55:0] staged_word;
+  logic [ENTRIES-1:0] entry_write;
   logic        queue_pop;
   logic        load;
   logic [4:0]  count_pushed;
@@ -158,9 +163,29 @@ module tps_report (
   assign result_ready = !sequence_complete;
   assign result_take = result_ready && (result_valid || result_abort);
 
+  // a result word is written one cycle after it is taken, through a
+  // registered enable per word, so the scorer's handshake never reaches the
+  // enables of the whole store. the copy starts two cycles after the last
+  // word at the earliest.
   always_ff @(posedge clk) begin
-    if (result_take && !result_abort) begin
-      body_store[body_count] <= {result_word[61:49], result_word[40:0]};
+    body_in <= {result_word[61:49], result_word[40:0]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      body_write <= '0;
+    end else begin
+      for (int word = 0; word < BODY_WORDS; word++) begin
+        body_write[word] <= result_take && !result_abort && body_count == 4'(word);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int word = 0; word < BODY_WORDS; word++) begin
+      if (body_write[word]) begin
+        body_store[word] <= body_in;
+      end
     end
   end
 
@@ -192,7 +217,7 @@ module tps_report (
   assign waiting = head.expects_results && !sequence_complete;
   assign offer = token_count != 4'd0 && !copying && !waiting;
   assign full_report = head.kind == NORMAL && sequence_last;
-  assign occupancy = 6'(queue_count) + 6'(out_valid);
+  assign occupancy = 6'(queue_count) + 6'(staged) + 6'(out_valid);
   assign fits = full_report ? occupancy <= 6'(QUEUE_WORDS - 1 - BODY_WORDS) : occupancy <= 6'(QUEUE_WORDS - 1);
   assign token_pop = offer;
   assign copy_end = copying && copy_index == 4'(BODY_WORDS - 1);
@@ -234,11 +259,32 @@ module tps_report (
   assign body_word = {2'b01, body_next.high, 8'd0, body_next.low};
 
   // egress queue
+  // a pushed word waits one cycle in a staging register, and each entry has
+  // its own enable register decoded a cycle ahead. the offer decision then
+  // drives only those 31 registers, never the enables of the whole queue.
   assign queue_push = (offer && fits) || copying;
 
   always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue[queue_write] <= compact(copying ? body_word : first_word);
+    staged_word <= compact(copying ? body_word : first_word);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      staged <= 1'b0;
+      entry_write <= '0;
+    end else begin
+      staged <= queue_push;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        entry_write[entry] <= queue_push && queue_write == 5'(entry);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (entry_write[entry]) begin
+        queue[entry] <= staged_word;
+      end
     end
   end
 
@@ -246,7 +292,7 @@ module tps_report (
   // between values prepared from registers.
   assign load = !out_valid || out_ready;
   assign queue_pop = load && queue_count != 5'd0;
-  assign count_pushed = queue_count + 5'(queue_push);
+  assign count_pushed = queue_count + 5'(staged);
   assign count_popped = count_pushed - 5'd1;
 
   always_ff @(posedge clk) begin

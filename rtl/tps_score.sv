@@ -25,9 +25,10 @@ module tps_score (
   localparam logic [1:0] JOB_SUBBAND = 2'd0;
   localparam logic [1:0] JOB_END = 2'd1;
   localparam logic [1:0] JOB_ABORT = 2'd2;
-  localparam logic [5:0] STEP_FIRST = 6'd7;
-  localparam logic [5:0] STEP_LAST = 6'd50;
-  localparam logic [5:0] DONE = 6'd60;
+  localparam logic [5:0] STEP_FIRST = 6'd10;
+  localparam logic [5:0] STEP_LAST = 6'd53;
+  localparam logic [5:0] FRONT_DONE = 6'd59;
+  localparam logic [3:0] TAIL_DONE = 4'd11;
 
   // codebook, entries {nonzero, phase} with phase k meaning j^k, port 0 lowest
   function automatic logic [11:0] rank1_vector(input logic [4:0] index);
@@ -178,6 +179,7 @@ module tps_score (
   logic         current_floored;
   logic         current_identity;
   logic [5:0]   t;
+  logic         handover;
   logic         begin_job;
   logic         scoring;
 
@@ -185,23 +187,42 @@ module tps_score (
   logic signed [43:0] wide [16];
   logic [383:0] normalized;
 
+  logic               reading;
+  logic [3:0]         read_index;
+  logic               read_valid;
+  logic               read_accumulate;
+  logic [3:0]         read_entry;
+  logic signed [43:0] read_wide;
+  logic signed [43:0] read_raw;
   logic signed [43:0] source;
-  logic signed [43:0] wide_sum;
   logic signed [43:0] source_shifted;
+  logic [22:0]        wide_low;
+  logic [21:0]        wide_high_first;
+  logic [21:0]        wide_high_second;
+  logic [15:0]        wide_select;
+  logic signed [43:0] wide_sum;
+  logic [15:0]        wide_enable;
+  logic               wide_clear;
   logic               n1_valid;
   logic [3:0]         n1_index;
   logic signed [31:0] n1_scaled;
   logic               n2_valid;
   logic [3:0]         n2_index;
-  logic signed [28:0] n2_high_high;
-  logic signed [29:0] n2_high_low;
-  logic signed [29:0] n2_low_high;
-  logic signed [30:0] n2_low_low;
+  logic signed [22:0] n2_slice [8];
   logic               n3_valid;
   logic [3:0]         n3_index;
-  logic signed [57:0] n3_product;
-  logic signed [33:0] n3_shifted;
-  logic [23:0]        n3_clamped;
+  logic signed [31:0] n3_high_high;
+  logic signed [31:0] n3_high_low;
+  logic signed [31:0] n3_low_high;
+  logic signed [31:0] n3_low_low;
+  logic               n4_valid;
+  logic [3:0]         n4_index;
+  logic signed [43:0] n4_high;
+  logic signed [43:0] n4_low;
+  logic [15:0]        normalize_enable;
+  logic signed [57:0] n5_product;
+  logic signed [33:0] n5_shifted;
+  logic [23:0]        n5_clamped;
 
   logic [5:0]   step;
   logic [9:0]   columns;
@@ -209,10 +230,10 @@ module tps_score (
   logic [11:0]  second_vector;
   logic [31:0]  code_quadratic;
   logic [31:0]  code_cross;
-  logic         meta_valid [3];
-  logic         meta_odd [3];
-  logic [4:0]   meta_vector [3];
-  logic [4:0]   meta_tpmi [3];
+  logic         meta_valid [5];
+  logic         meta_odd [5];
+  logic [4:0]   meta_vector [5];
+  logic [4:0]   meta_tpmi [5];
   logic signed [27:0] quadratic_value;
   logic signed [27:0] cross_value;
 
@@ -224,26 +245,42 @@ module tps_score (
   logic signed [28:0] operand_b;
   logic signed [28:0] operand_re;
   logic signed [28:0] operand_im;
-  logic [5:0]         rank2_valid;
-  logic [4:0]         rank2_tpmi [6];
+  logic [9:0]         rank2_valid;
+  logic [4:0]         rank2_tpmi [10];
   logic signed [57:0] product_ab;
   logic signed [57:0] product_re;
   logic signed [57:0] product_im;
+  logic signed [57:0] product_ab_delayed;
+  logic signed [57:0] squares;
   logic signed [57:0] determinant;
+  logic signed [57:0] candidate_value;
+  logic               candidate_wins;
   logic signed [57:0] best2_value;
   logic [4:0]         best2_tpmi;
+
+  logic               tail_valid;
+  logic [3:0]         tail_time;
+  logic [1:0]         tail_kind;
+  logic [3:0]         tail_subband;
+  logic [8:0]         tail_count;
+  logic               tail_floored;
+  logic               tail_identity;
+  logic signed [27:0] tail_best1_value;
+  logic [4:0]         tail_best1_tpmi;
 
   logic signed [57:0] best1_score;
   logic               rank2_wins;
   logic signed [57:0] best_score;
   logic signed [43:0] reported;
   logic [31:0]        score_field;
+  logic [4:0]         best_tpmi;
   logic [63:0]        scored_word;
   logic [3:0]         empty_limit;
+  logic [3:0]         tail_limit;
   logic               output_free;
 
   // job slots: one waiting behind the one being scored
-  assign job_ready = !next_valid && !(current_valid && current_kind == JOB_SUBBAND && t < 6'd16);
+  assign job_ready = !next_valid && !(reading && current_kind == JOB_SUBBAND);
   assign begin_job = !current_valid && next_valid;
   assign scoring = current_valid && current_kind != JOB_ABORT;
 
@@ -284,27 +321,92 @@ module tps_score (
   always_ff @(posedge clk) begin
     if (rst || begin_job) begin
       t <= 6'd0;
-    end else if (scoring && t != DONE) begin
+    end else if (scoring && t != FRONT_DONE) begin
       t <= t + 6'd1;
     end
   end
 
-  // normalization, one entry a cycle, with the subband sums added to the wideband
-  assign source = current_kind == JOB_END ? wide[t[3:0]] : 44'(raw[t[3:0]]);
+  // Entry reads run on their own counter, high during the first 16 cycles
+  // of a job, so that the read multiplexers do not load t.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reading <= 1'b0;
+    end else if (begin_job) begin
+      reading <= next_kind != JOB_ABORT;
+    end else if (read_index == 4'd15) begin
+      reading <= 1'b0;
+    end
+    if (rst || begin_job) begin
+      read_index <= 4'd0;
+    end else if (reading) begin
+      read_index <= read_index + 4'd1;
+    end
+  end
+
+  // entry read
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= reading;
+    end
+    read_accumulate <= reading && current_kind == JOB_SUBBAND;
+    read_entry <= read_index;
+    read_wide <= wide[read_index];
+    read_raw <= 44'(raw[read_index]);
+  end
+
+  // wideband sums in two halves, written through registered one-hot enables
+  always_ff @(posedge clk) begin
+    wide_low <= 23'(read_wide[21:0]) + 23'(read_raw[21:0]);
+    wide_high_first <= read_wide[43:22];
+    wide_high_second <= read_raw[43:22];
+    for (int n = 0; n < 16; n++) begin
+      wide_select[n] <= read_accumulate && read_entry == 4'(n);
+    end
+
+    wide_sum <= {wide_high_first + wide_high_second + 22'(wide_low[22]), wide_low[21:0]};
+    wide_enable <= wide_select;
+  end
+
+  // The sums are cleared once the wideband job has read them or an abort
+  // is sent. The clear is registered and still lands before the next job
+  // reads its first entry.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wide_clear <= 1'b0;
+    end else begin
+      wide_clear <= (handover && current_kind == JOB_END) || (output_free && !tail_valid && current_valid && current_kind == JOB_ABORT);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 16; n++) begin
+      if (rst || wide_clear) begin
+        wide[n] <= '0;
+      end else if (wide_enable[n]) begin
+        wide[n] <= wide_sum;
+      end
+    end
+  end
+
+  // normalization, one entry a cycle
+  assign source = current_kind == JOB_END ? read_wide : read_raw;
   assign source_shifted = source >>> 7;
-  assign wide_sum = wide[t[3:0]] + 44'(raw[t[3:0]]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       n1_valid <= 1'b0;
       n2_valid <= 1'b0;
       n3_valid <= 1'b0;
+      n4_valid <= 1'b0;
     end else begin
-      n1_valid <= scoring && t < 6'd16;
+      n1_valid <= read_valid;
       n2_valid <= n1_valid;
       n3_valid <= n2_valid;
+      n4_valid <= n3_valid;
     end
-    n1_index <= t[3:0];
+    n1_index <= read_entry;
     if (source_shifted > 44'sd2147483647) begin
       n1_scaled <= 32'sd2147483647;
     end else if (source_shifted < -44'sd2147483647) begin
@@ -314,43 +416,50 @@ module tps_score (
     end
 
     n2_index <= n1_index;
-    n2_high_high <= $signed(n1_scaled[31:16]) * $signed({1'b0, current_recip[24:13]});
-    n2_high_low <= $signed(n1_scaled[31:16]) * $signed({1'b0, current_recip[12:0]});
-    n2_low_high <= $signed({1'b0, n1_scaled[15:0]}) * $signed({1'b0, current_recip[24:13]});
-    n2_low_low <= $signed({1'b0, n1_scaled[15:0]}) * $signed({1'b0, current_recip[12:0]});
+    // byte slices of the scaled entry against the two halves of the reciprocal
+    n2_slice[0] <= $signed(n1_scaled[31:24]) * $signed({1'b0, current_recip[24:13]});
+    n2_slice[1] <= $signed({1'b0, n1_scaled[23:16]}) * $signed({1'b0, current_recip[24:13]});
+    n2_slice[2] <= $signed(n1_scaled[31:24]) * $signed({1'b0, current_recip[12:0]});
+    n2_slice[3] <= $signed({1'b0, n1_scaled[23:16]}) * $signed({1'b0, current_recip[12:0]});
+    n2_slice[4] <= $signed({1'b0, n1_scaled[15:8]}) * $signed({1'b0, current_recip[24:13]});
+    n2_slice[5] <= $signed({1'b0, n1_scaled[7:0]}) * $signed({1'b0, current_recip[24:13]});
+    n2_slice[6] <= $signed({1'b0, n1_scaled[15:8]}) * $signed({1'b0, current_recip[12:0]});
+    n2_slice[7] <= $signed({1'b0, n1_scaled[7:0]}) * $signed({1'b0, current_recip[12:0]});
 
     n3_index <= n2_index;
-    n3_product <= (58'(n2_high_high) <<< 29) + (58'(n2_high_low) <<< 16) + (58'(n2_low_high) <<< 13) + 58'(n2_low_low);
+    n3_high_high <= (32'(n2_slice[0]) <<< 8) + 32'(n2_slice[1]);
+    n3_high_low <= (32'(n2_slice[2]) <<< 8) + 32'(n2_slice[3]);
+    n3_low_high <= (32'(n2_slice[4]) <<< 8) + 32'(n2_slice[5]);
+    n3_low_low <= (32'(n2_slice[6]) <<< 8) + 32'(n2_slice[7]);
+
+    n4_index <= n3_index;
+    n4_high <= (44'(n3_high_high) <<< 13) + 44'(n3_high_low);
+    n4_low <= (44'(n3_low_high) <<< 13) + 44'(n3_low_low);
+
+    n5_product <= (58'(n4_high) <<< 16) + 58'(n4_low);
+    for (int n = 0; n < 16; n++) begin
+      normalize_enable[n] <= n4_valid && n4_index == 4'(n);
+    end
   end
 
-  assign n3_shifted = 34'(n3_product >>> 24);
+  assign n5_shifted = 34'(n5_product >>> 24);
 
   always_comb begin
-    if (n3_shifted > 34'sd8388607) begin
-      n3_clamped = 24'sd8388607;
-    end else if (n3_shifted < -34'sd8388607) begin
-      n3_clamped = -24'sd8388607;
+    if (n5_shifted > 34'sd8388607) begin
+      n5_clamped = 24'sd8388607;
+    end else if (n5_shifted < -34'sd8388607) begin
+      n5_clamped = -24'sd8388607;
     end else begin
-      n3_clamped = n3_shifted[23:0];
+      n5_clamped = n5_shifted[23:0];
     end
   end
 
-  // Write through a decoder on constant slices, because Yosys turns a
-  // variable-base write into a negative shift that Verilator reads as zero.
+  // Write through constant slices, because Yosys turns a variable-base
+  // write into a negative shift that Verilator reads as zero.
   always_ff @(posedge clk) begin
     for (int n = 0; n < 16; n++) begin
-      if (n3_valid && n3_index == 4'(n)) begin
-        normalized[24*n +: 24] <= n3_clamped;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < 16; n++) begin
-      if (rst || (output_free && current_valid && current_kind != JOB_SUBBAND && (current_kind == JOB_ABORT || (t == DONE && next_index == 4'd9)))) begin
-        wide[n] <= '0;
-      end else if (scoring && current_kind == JOB_SUBBAND && t == 6'(n)) begin
-        wide[n] <= wide_sum;
+      if (normalize_enable[n]) begin
+        normalized[24*n +: 24] <= n5_clamped;
       end
     end
   end
@@ -358,8 +467,8 @@ module tps_score (
   // Candidate steps: step 2i evaluates the first column of rank 2 precoder
   // i, step 2i + 1 its second column. Each column is a rank 1 vector, so
   // every rank 1 score is seen on the way. Step s reads gram entries up to
-  // 4 + s, which are normalized by cycle 8 + s.
-  assign step = t - STEP_FIRST;
+  // 4 + s, which are normalized by cycle 11 + s.
+  assign step = 6'(t - STEP_FIRST);
   assign columns = rank2_columns(step[5:1]);
   assign first_vector = rank1_vector(columns[9:5]);
   assign second_vector = rank1_vector(columns[4:0]);
@@ -369,17 +478,21 @@ module tps_score (
       meta_valid[0] <= 1'b0;
       meta_valid[1] <= 1'b0;
       meta_valid[2] <= 1'b0;
+      meta_valid[3] <= 1'b0;
+      meta_valid[4] <= 1'b0;
     end else begin
       meta_valid[0] <= scoring && t >= STEP_FIRST && t <= STEP_LAST;
       meta_valid[1] <= meta_valid[0];
       meta_valid[2] <= meta_valid[1];
+      meta_valid[3] <= meta_valid[2];
+      meta_valid[4] <= meta_valid[3];
     end
     code_quadratic <= quadratic_codes(step[0] ? second_vector : first_vector);
     code_cross <= cross_codes(first_vector, second_vector, step[0]);
     meta_odd[0] <= step[0];
     meta_vector[0] <= step[0] ? columns[4:0] : columns[9:5];
     meta_tpmi[0] <= step[5:1];
-    for (int s = 1; s < 3; s++) begin
+    for (int s = 1; s < 5; s++) begin
       meta_odd[s] <= meta_odd[s - 1];
       meta_vector[s] <= meta_vector[s - 1];
       meta_tpmi[s] <= meta_tpmi[s - 1];
@@ -404,16 +517,16 @@ module tps_score (
 
   // rank 1: a vector can be seen twice, so ties go to the lower index here
   always_ff @(posedge clk) begin
-    if (meta_valid[2]) begin
-      if (meta_tpmi[2] == 5'd0 && !meta_odd[2]) begin
+    if (meta_valid[4]) begin
+      if (meta_tpmi[4] == 5'd0 && !meta_odd[4]) begin
         best1_value <= quadratic_value;
-        best1_tpmi <= meta_vector[2];
-      end else if (quadratic_value > best1_value || (quadratic_value == best1_value && meta_vector[2] < best1_tpmi)) begin
+        best1_tpmi <= meta_vector[4];
+      end else if (quadratic_value > best1_value || (quadratic_value == best1_value && meta_vector[4] < best1_tpmi)) begin
         best1_value <= quadratic_value;
-        best1_tpmi <= meta_vector[2];
+        best1_tpmi <= meta_vector[4];
       end
     end
-    if (meta_valid[2] && !meta_odd[2]) begin
+    if (meta_valid[4] && !meta_odd[4]) begin
       hold_quadratic <= quadratic_value;
       hold_cross <= cross_value;
     end
@@ -422,8 +535,8 @@ module tps_score (
   // rank 2: (1 + a11)(1 + a22) - |a12|^2 with the 1/2 scale doubling
   // precoders 0 to 13
   always_ff @(posedge clk) begin
-    if (meta_valid[2] && meta_odd[2]) begin
-      if (meta_tpmi[2] < 5'd14) begin
+    if (meta_valid[4] && meta_odd[4]) begin
+      if (meta_tpmi[4] < 5'd14) begin
         operand_a <= 29'sd2048 + (29'(hold_quadratic) <<< 1);
         operand_b <= 29'sd2048 + (29'(quadratic_value) <<< 1);
         operand_re <= 29'(hold_cross) <<< 1;
@@ -439,21 +552,23 @@ module tps_score (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rank2_valid <= 6'd0;
+      rank2_valid <= 10'd0;
     end else begin
-      rank2_valid <= {rank2_valid[4:0], meta_valid[2] && meta_odd[2]};
+      rank2_valid <= {rank2_valid[8:0], meta_valid[4] && meta_odd[4]};
     end
-    rank2_tpmi[0] <= meta_tpmi[2];
-    for (int s = 1; s < 6; s++) begin
+    rank2_tpmi[0] <= meta_tpmi[4];
+    for (int s = 1; s < 10; s++) begin
       rank2_tpmi[s] <= rank2_tpmi[s - 1];
     end
   end
 
+  // Operands are held for two cycles, the lower half of the second operand
+  // is multiplied in the first and the upper half in the second.
   tps_score_product u_product_ab (
     .clk    (clk),
     .first  (operand_a),
     .second (operand_b),
-    .upper  (t[0]),
+    .upper  (rank2_valid[1]),
     .product(product_ab)
   );
 
@@ -461,7 +576,7 @@ module tps_score (
     .clk    (clk),
     .first  (operand_re),
     .second (operand_re),
-    .upper  (t[0]),
+    .upper  (rank2_valid[1]),
     .product(product_re)
   );
 
@@ -469,42 +584,84 @@ module tps_score (
     .clk    (clk),
     .first  (operand_im),
     .second (operand_im),
-    .upper  (t[0]),
+    .upper  (rank2_valid[1]),
     .product(product_im)
   );
 
   always_ff @(posedge clk) begin
-    determinant <= product_ab - product_re - product_im;
-    if (rank2_valid[5]) begin
-      if (rank2_tpmi[5] == 5'd0 || determinant > best2_value) begin
-        best2_value <= determinant;
-        best2_tpmi <= rank2_tpmi[5];
+    product_ab_delayed <= product_ab;
+    squares <= product_re + product_im;
+    determinant <= product_ab_delayed - squares;
+  end
+
+  // Compare and update take a cycle each. Candidates arrive every other
+  // cycle, so the compare always sees the previous update.
+  always_ff @(posedge clk) begin
+    candidate_value <= determinant;
+    candidate_wins <= rank2_tpmi[8] == 5'd0 || determinant > best2_value;
+    if (rank2_valid[9] && candidate_wins) begin
+      best2_value <= candidate_value;
+      best2_tpmi <= rank2_tpmi[9];
+    end
+  end
+
+  // The front of a job ends once its last candidate is in the rank 2
+  // pipeline. The tail keeps what the result word needs, so that the next
+  // job starts while the determinants and the final compare finish.
+  assign handover = scoring && t == FRONT_DONE && !tail_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tail_valid <= 1'b0;
+    end else if (handover) begin
+      tail_valid <= 1'b1;
+    end else if (output_free && tail_valid && next_index >= tail_limit && tail_time == TAIL_DONE) begin
+      tail_valid <= 1'b0;
+    end
+    if (handover) begin
+      tail_time <= 4'd0;
+    end else if (tail_time != TAIL_DONE) begin
+      tail_time <= tail_time + 4'd1;
+    end
+    if (handover) begin
+      tail_kind <= current_kind;
+      tail_subband <= current_subband;
+      tail_count <= current_count;
+      tail_floored <= current_floored;
+      tail_identity <= current_identity;
+      tail_best1_value <= best1_value;
+      tail_best1_tpmi <= best1_tpmi;
+    end
+  end
+
+  // best of both ranks, ties to rank 1, taken once the last determinant is in
+  assign best1_score = 58'(29'(tail_best1_value) + 29'sd1024) <<< 12;
+  assign best_score = rank2_wins ? best2_value : best1_score;
+  assign reported = 44'(best_score >>> 14);
+
+  always_ff @(posedge clk) begin
+    if (tail_valid && tail_time == TAIL_DONE - 4'd2) begin
+      rank2_wins <= best2_value > best1_score;
+    end
+    if (tail_valid && tail_time == TAIL_DONE - 4'd1) begin
+      best_tpmi <= rank2_wins ? best2_tpmi : tail_best1_tpmi;
+      if (reported < 0) begin
+        score_field <= 32'd0;
+      end else if (reported > 44'sd4294967295) begin
+        score_field <= 32'hFFFF_FFFF;
+      end else begin
+        score_field <= reported[31:0];
       end
     end
   end
 
-  // best of both ranks, ties to rank 1
-  assign best1_score = 58'(29'(best1_value) + 29'sd1024) <<< 12;
-  assign rank2_wins = best2_value > best1_score;
-  assign best_score = rank2_wins ? best2_value : best1_score;
-  assign reported = 44'(best_score >>> 14);
-
-  always_comb begin
-    if (reported < 0) begin
-      score_field = 32'd0;
-    end else if (reported > 44'sd4294967295) begin
-      score_field = 32'hFFFF_FFFF;
-    end else begin
-      score_field = reported[31:0];
-    end
-  end
-
-  assign scored_word = {2'b01, current_kind == JOB_END ? 4'd9 : current_subband, 1'b0, current_floored, current_identity, rank2_wins, rank2_wins ? best2_tpmi : best1_tpmi, 8'd0, current_count, score_field};
+  assign scored_word = {2'b01, tail_kind == JOB_END ? 4'd9 : tail_subband, 1'b0, tail_floored, tail_identity, rank2_wins, best_tpmi, 8'd0, tail_count, score_field};
 
   // body words in index order: empty subbands, the scored word, and after
-  // the last subband the wideband word
+  // the last subband the wideband word; a tail goes out before the next job
   assign output_free = !result_valid || result_ready;
   assign empty_limit = current_kind == JOB_END ? 4'd9 : current_subband;
+  assign tail_limit = tail_kind == JOB_END ? 4'd9 : tail_subband;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -519,29 +676,35 @@ module tps_score (
       if (begin_job) begin
         current_valid <= 1'b1;
       end
+      if (handover) begin
+        current_valid <= 1'b0;
+      end
       if (output_free) begin
         result_valid <= 1'b0;
         result_last <= 1'b0;
         result_abort <= 1'b0;
         result_identity <= 1'b0;
         result_floored <= 1'b0;
-        if (scoring && next_index < empty_limit) begin
+        if (tail_valid && next_index < tail_limit) begin
           result_valid <= 1'b1;
           result_word <= {2'b01, next_index, 1'b1, 57'd0};
           next_index <= next_index + 4'd1;
-        end else if (scoring && t == DONE) begin
+        end else if (tail_valid && tail_time == TAIL_DONE) begin
           result_valid <= 1'b1;
           result_word <= scored_word;
-          current_valid <= 1'b0;
-          if (current_kind == JOB_END) begin
+          if (tail_kind == JOB_END) begin
             result_last <= 1'b1;
-            result_identity <= current_identity;
-            result_floored <= current_floored;
+            result_identity <= tail_identity;
+            result_floored <= tail_floored;
             next_index <= 4'd0;
           end else begin
-            next_index <= current_subband + 4'd1;
+            next_index <= tail_subband + 4'd1;
           end
-        end else if (current_valid && current_kind == JOB_ABORT) begin
+        end else if (!tail_valid && scoring && next_index < empty_limit) begin
+          result_valid <= 1'b1;
+          result_word <= {2'b01, next_index, 1'b1, 57'd0};
+          next_index <= next_index + 4'd1;
+        end else if (!tail_valid && current_valid && current_kind == JOB_ABORT) begin
           result_valid <= 1'b1;
           result_abort <= 1'b1;
           result_word <= 64'd0;
@@ -552,6 +715,26 @@ module tps_score (
     end
   end
 
-  assign score_idle = !current_valid && !next_valid && !result_valid;
+  assign score_idle = !current_valid && !next_valid && !result_valid && !tail_valid;
+
+  // checks
+  always @(posedge clk) begin
+    if (!rst && rank2_valid[8]) begin
+      candidate_spacing: assert (!rank2_valid[9])
+        else $error("score: rank 2 candidates one cycle apart, the compare misses an update");
+    end
+    if (!rst && wide_clear) begin
+      clear_alone: assert (wide_enable == 16'd0)
+        else $error("score: wideband clear meets a sum write");
+    end
+    if (!rst && handover) begin
+      rank1_settled: assert (!meta_valid[0] && !meta_valid[1] && !meta_valid[2] && !meta_valid[3] && !meta_valid[4])
+        else $error("score: job handed to the tail with a rank 1 score in flight");
+    end
+    if (!rst && tail_valid && tail_time == TAIL_DONE - 4'd2) begin
+      rank2_settled: assert (rank2_valid == 10'd0)
+        else $error("score: final compare taken with a determinant in flight");
+    end
+  end
 
 endmodule

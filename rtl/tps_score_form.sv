@@ -8,10 +8,14 @@ module tps_score_form (
 
   // Each term is zero or one gram part, negated and doubled as coded. A
   // negated term is added as its complement, and the count of negated terms
-  // restores the missing ones.
+  // restores the missing ones. Terms are registered before the sums.
 
   logic signed [27:0] term [10];
   logic        [9:0]  negated;
+  logic signed [27:0] term_held [10];
+  logic        [2:0]  low_count;
+  logic        [2:0]  high_count;
+  logic signed [27:0] partial [4];
   logic signed [27:0] low_sum;
   logic signed [27:0] high_sum;
   logic signed [27:0] part;
@@ -49,8 +53,23 @@ module tps_score_form (
   end
 
   always_ff @(posedge clk) begin
-    low_sum <= term[0] + term[1] + term[2] + term[3] + term[4] + 28'(negated[0]) + 28'(negated[1]) + 28'(negated[2]) + 28'(negated[3]) + 28'(negated[4]);
-    high_sum <= term[5] + term[6] + term[7] + term[8] + term[9] + 28'(negated[5]) + 28'(negated[6]) + 28'(negated[7]) + 28'(negated[8]) + 28'(negated[9]);
+    for (int n = 0; n < 10; n++) begin
+      term_held[n] <= term[n];
+    end
+    low_count <= 3'(negated[0]) + 3'(negated[1]) + 3'(negated[2]) + 3'(negated[3]) + 3'(negated[4]);
+    high_count <= 3'(negated[5]) + 3'(negated[6]) + 3'(negated[7]) + 3'(negated[8]) + 3'(negated[9]);
+  end
+
+  always_ff @(posedge clk) begin
+    partial[0] <= term_held[0] + term_held[1] + term_held[2] + 28'(low_count);
+    partial[1] <= term_held[3] + term_held[4];
+    partial[2] <= term_held[5] + term_held[6] + term_held[7] + 28'(high_count);
+    partial[3] <= term_held[8] + term_held[9];
+  end
+
+  always_ff @(posedge clk) begin
+    low_sum <= partial[0] + partial[1];
+    high_sum <= partial[2] + partial[3];
   end
 
   always_ff @(posedge clk) begin

@@ -430,9 +430,9 @@ module tps_whiten (
 
   // Column start at the frame edge. The first column of a subband may start
   // 36 cycles after the previous subband's last column, as that column
-  // enters its fifth frame. Its first gram term (cycle 50 of the old column)
-  // then lands after the old subband's last term (cycle 48) and after the
-  // hand-off in cycle 49, for which scoring must have room now. The first
+  // enters its fifth frame. Its first gram term (cycle 51 of the old column)
+  // then lands after the old subband's last term (cycle 49) and after the
+  // hand-off in cycle 50, for which scoring must have room now. The first
   // column of a UE also waits for the aborts ahead, and for an end ahead
   // unless scoring is empty, so that at most one end waits.
   assign accumulator_ready = slot_valid[2:0] == 3'd0 && (job_ready || (!sub_ready && slot_valid[4:3] == 2'd0));
@@ -580,8 +580,9 @@ module tps_whiten (
     endcase
   end
 
-  // issue controls are registered one phase ahead, so the element select in
-  // front of the multipliers comes from a register
+  // issue controls are registered one phase ahead. The element select goes
+  // one phase earlier still, because the gram registers it next to its
+  // operand registers.
   always_ff @(posedge clk) begin
     if (rst || kill) begin
       gram_issue <= 1'b0;
@@ -602,11 +603,11 @@ module tps_whiten (
       4'd8: gram_port <= slot_port[4];
       default: gram_port <= slot_port[5];
     endcase
-    gram_element <= phase[0] || phase == 4'd0;
+    gram_element <= !phase[0];
   end
 
   // a hand-off clears the sums but not the terms of the next subband's
-  // first column already in flight
+  // first column already in flight, the first of which lands with the clear
   assign gram_flush = rst || kill;
   assign gram_clear = gram_flush || (push_subband && job_ready);
 
@@ -625,11 +626,11 @@ module tps_whiten (
   );
 
   // a subband is complete once its last column's final terms are added,
-  // three cycles into its sixth frame
+  // four cycles into its sixth frame
   always_ff @(posedge clk) begin
     if (rst || kill || (push_subband && job_ready)) begin
       sub_ready <= 1'b0;
-    end else if (phase == 4'd3 && slot_valid[5] && slot_last[5]) begin
+    end else if (phase == 4'd4 && slot_valid[5] && slot_last[5]) begin
       sub_ready <= 1'b1;
     end
   end
