@@ -62,7 +62,8 @@
       "+test=edges",
       "+test=egress",
       "+test=shortue",
-      "+test=overrun"
+      "+test=overrun",
+      "+test=heldclose"
     ]
   },
   "spec": "doc/specification.rst",

@@ -261,6 +261,11 @@ run the datapath is held in reset. Afterwards it is as after reset, with the
 live covariance cleared and both factor banks incomplete, while configuration
 registers, counters and status are kept. ``in_ready`` then rises again.
 
+A window close that is the word held in the input register is executed after
+the run. ``REFRESH_CYCLES`` still counts its refresh from the close's
+acceptance, so the figure then includes the run (about 3,600 cycles), and
+the refresh limit of 2,400 cycles does not apply to such a close.
+
 ``bist_done`` falls when a run starts and rises when it ends. ``bist_fail``
 changes only in the cycle in which ``bist_done`` rises and stays stable while
 ``bist_done`` is high. The tester must wait at least five cycles after

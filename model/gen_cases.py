@@ -146,6 +146,14 @@ class Case:
             self.ue_end()
         return channel
 
+    def interleave(self, order, channel, vectors):
+        for prb, port in order:
+            self.column(prb, port, channel.column(prb, port))
+            self.vectors(vectors)
+            age = self.model.refresh_age()
+            if age is None or age > EXECUTE_AFTER:
+                self.control(model.OPCODE_CLOSE)
+
     def columns(self, first, count, channel, limit=None):
         for index, (prb, port) in enumerate(model.expected_columns(first, count)):
             if limit is not None and index >= limit:
@@ -217,22 +225,25 @@ def workload(lanes):
     case.gap(5000)
     case.marker("idle_end")
 
-    # busy window
-    case.marker("busy_start")
-    case.vectors(300)
-    case.close(read_back=True)
+    # busy window, with two vectors behind every column so that the lanes and
+    # the whitening both stay busy, and a close whenever the last refresh is done
     case.vectors(200)
-    case.ue(0x0201, 150, 48, between=lambda: case.vectors(40))
-    case.vectors(150)
-    case.close(read_back=True)
-    case.ue(0x0202, 64, 4)
-    case.vectors(250)
-    case.ue(0x0203, 250, 4)
-    case.vectors(250)
-    case.close(read_back=True)
-    case.ue(0x0204, 0, 96, between=lambda: case.vectors(40))
-    case.vectors(300)
+    case.close()
+    channel = case.channel(16.0, "scatter")
+    case.ue_start(0x0201, 0, 192)
+    order = model.expected_columns(0, 192)
+    case.interleave(order[:16], channel, 2)
+    case.marker("busy_start")
+    case.interleave(order[16:], channel, 2)
+    case.ue_end()
+    channel = case.channel(6.0, "cross_polar")
+    case.ue_start(0x0202, 200, 72)
+    order = model.expected_columns(200, 72)
+    case.interleave(order[:-16], channel, 2)
     case.marker("busy_end")
+    case.interleave(order[-16:], channel, 2)
+    case.ue_end()
+    case.vectors(100)
     case.finish()
     return case
 
@@ -321,7 +332,8 @@ def reset(lanes):
 
 def edges(lanes):
     case = Case("edges", "full-band and partial UEs, untouched and rank-1 subbands, full-scale vectors, "
-                "drops, orphans, rejects and malformed order", 4, lanes)
+                "reads behind a UE end, subbands that hold the load alone, drops, orphans, rejects "
+                "and malformed order", 4, lanes)
     shift = 4
 
     # covariance corners: rank 1 in subband 2, full scale in 4 to 6, nothing in 7 and 8
@@ -365,10 +377,21 @@ def edges(lanes):
     case.ue_end()
     case.ue(0x0502, 100, 48)
 
+    # reads behind a UE end, more than the report unit has token slots
+    for address in range(model.REG_STATUS, model.REG_REFRESH_COUNT + 1):
+        case.read(address)
+
     # second window with the load, read by a UE over subbands 6 and 7
     case.vectors(100, subbands=[0, 1, 2, 3])
     case.close(use_vectors=False)
     case.ue(0x0503, 200, 40, use_vectors=False)
+
+    # loads alone in subbands 7 and 8, which give the block exponents 12 and
+    # 14 just below the normalizer's change from left to right shifts
+    for load in (2048, 8192):
+        case.write(model.REG_DIAG_LOAD, load)
+        case.close(use_vectors=False)
+        case.ue(0x0510 + load // 2048, 228, 44, use_vectors=False)
 
     # orphans and rejects
     case.column(10, 0, case.interference.vector(10))

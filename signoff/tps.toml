@@ -73,3 +73,58 @@ name = "out_*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+[[coverage.exclude]]
+module = "tps_bist"
+text = ["default: begin"]
+reason = "the state register only ever holds its five named codes, so the default arm cannot be entered"
+
+[[coverage.exclude]]
+module = "tps_factor_exponent"
+text = ["default: begin"]
+reason = "the state register only ever holds its three named codes, so the default arm cannot be entered"
+
+[[coverage.exclude]]
+module = "tps_ingress"
+text = ["default: begin"]
+reason = "the admission mode and the dispatch phase only ever hold their three named codes, so their default arms cannot be entered"
+
+[[coverage.exclude]]
+module = "tps_factor_exponent"
+text = ["magnitude <= largest < 0"]
+reason = "the largest diagonal is a sum of squared magnitudes plus the diagonal load, which is never negative"
+
+[[coverage.exclude]]
+module = "tps_factor"
+text = ["diagonal_start <= normal_real < 0"]
+reason = "a normalized diagonal comes from a sum of squared magnitudes plus the diagonal load, which is never negative"
+
+[[coverage.exclude]]
+module = "tps_factor_sequencer"
+text = ["pivot_entry && first_slot && !credit"]
+reason = "every refresh runs the same schedule, because the reciprocal square root has a fixed latency, and that schedule returns a pivot credit before the last one is taken"
+
+[[coverage.exclude]]
+module = "tps_lane"
+text = ["!slot_exists[slot]"]
+reason = "at 4 lanes every slot of a lane holds one of the 36 entries, so the guard only acts at 5 or 6 lanes"
+
+[[coverage.exclude]]
+module = "tps_registers"
+text = ["refresh_count != 16'hFFFF"]
+reason = "REFRESH_COUNT saturates after 65,535 refreshes, over 130 million cycles, which no bench run reaches"
+
+[[coverage.exclude]]
+module = "tps_score"
+text = ["if (reported < 0)"]
+reason = "every rank-1 score is at least 1, so the best score of a subband is never negative"
+
+[[coverage.exclude]]
+module = "tps_sram_*"
+text = ["check_2 && mismatch"]
+reason = "the memory models have no faults and the bench cannot reach inside the block to inject one, so the March compare never mismatches"
+
+[[coverage.exclude]]
+module = "tps_whiten"
+text = ["exponent > 6'd54"]
+reason = "a factor bank's block exponent is at most 34 and the identity factors carry 24, so the input shift never needs clamping"

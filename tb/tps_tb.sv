@@ -13,6 +13,9 @@ module tps_tb;
   localparam int BURST_SKIP = 128;
   localparam int BURST_MINIMUM = 64;
   localparam int BIST_CYCLES_SLACK = 16;
+  localparam int BIST_LIMIT = 20000;
+  localparam int REFRESH_LIMIT = 2400;
+  localparam int HELD_CLOSE_GAP = 9000;
   localparam int MESSAGE_LIMIT = 12;
   localparam logic [31:0] ID_VALUE = 32'h5450_5301;
   localparam logic [8:0] PRB_LAST = 9'd272;
@@ -137,6 +140,7 @@ module tps_tb;
   int           words_compared = 0;
   int           mismatches = 0;
   logic         compare_enabled = 1'b0;
+  logic         compare_resume = 1'b0;
   int           out_ready_mode = 1;
   int unsigned  last_ready_low_cycle = 0;
 
@@ -167,6 +171,14 @@ module tps_tb;
   int           window_intervals = 0;
   int           interval_min = 0;
   int           interval_max = 0;
+  logic         start_accepted = 1'b0;
+  logic         close_held = 1'b0;
+  logic         held_waiting = 1'b0;
+  int unsigned  held_close_cycle = 0;
+  int           held_wait = 0;
+  int           held_readbacks = 0;
+  logic         previous_done = 1'b0;
+  logic         idle_window = 1'b0;
 
   task automatic bench_error(input string text);
     errors = errors + 1;
@@ -201,6 +213,14 @@ module tps_tb;
     word[191:190] = 2'd2;
     word[183:176] = address;
     word[31:0] = value;
+    return word;
+  endfunction
+
+  function automatic logic [191:0] control_word(input logic [2:0] opcode);
+    logic [191:0] word;
+    word = '0;
+    word[191:190] = 2'd3;
+    word[189:187] = opcode;
     return word;
   endfunction
 
@@ -346,7 +366,8 @@ module tps_tb;
   endtask
 
   // reset from an arbitrary state, register reset values, writes, a reset
-  // at a random point of traffic, and the reset values again
+  // at a random point of traffic, the reset values again, and a pin start
+  // during the live-bank sweep after one more reset
   task automatic build_reset_random();
     logic [7:0] address;
     for (int index = 0; index < 16; index++) begin
@@ -391,6 +412,35 @@ module tps_tb;
       add_command("W", read_word(address), 0, "");
       add_expected(readback(address, reset_value(address)), 1'b0, '0, '0);
     end
+
+    // pin start in the sweep
+    add_command("S", '0, expected_word.size(), "");
+    add_command("R", '0, RESET_CYCLES, "");
+    add_command("G", '0, 2, "");
+    add_command("P", '0, 4, "");
+    for (int index = 0; index < 16; index++) begin
+      address = index;
+      add_command("W", read_word(address), 0, "");
+      case (address)
+        8'h04: add_expected(readback(address, 32'h20), 1'b0, '0, '0);
+        8'h0B, 8'h0C, 8'h0D: add_expected(readback(address, 32'd0), 1'b1, 32'd1, BIST_LIMIT);
+        default: add_expected(readback(address, reset_value(address)), 1'b0, '0, '0);
+      endcase
+    end
+  endtask
+
+  // a close accepted right behind a BIST start packet waits in the input
+  // register for the whole run, and REFRESH_CYCLES must count that wait
+  task automatic build_held_close();
+    add_command("W", control_word(3'd3), 0, "");
+    add_command("W", control_word(3'd0), 0, "");
+    add_command("G", '0, HELD_CLOSE_GAP, "");
+    add_command("W", read_word(8'h0E), 0, "");
+    add_expected(readback(8'h0E, 32'd0), 1'b1, 32'd1, 32'hFFFF);
+    add_command("W", read_word(8'h0F), 0, "");
+    add_expected(readback(8'h0F, 32'd1), 1'b0, '0, '0);
+    add_command("W", read_word(8'h04), 0, "");
+    add_expected(readback(8'h04, 32'h120), 1'b0, '0, '0);
   endtask
 
   // longest run of neighbor vectors sent back to back
@@ -455,7 +505,13 @@ module tps_tb;
         end
       end
       2'd3: begin
-        if (word[189:187] == 3'd1) begin
+        if (word[189:187] == 3'd0) begin
+          close_held = start_accepted;
+          if (start_accepted) begin
+            held_waiting = 1'b1;
+            held_close_cycle = when;
+          end
+        end else if (word[189:187] == 3'd1) begin
           open_id = word[15:0];
           column_seen = 1'b0;
         end else if (word[189:187] == 3'd2) begin
@@ -469,6 +525,7 @@ module tps_tb;
       default: begin
       end
     endcase
+    start_accepted = (word[191:190] == 2'd3 && word[189:187] == 3'd3);
   endtask
 
   int unsigned release_cycle = 0;
@@ -544,8 +601,9 @@ module tps_tb;
           rst_n = 1'b1;
           release_cycle = cycle;
           after_reset = 1'b1;
-          if (index == last_reset_command) begin
+          if (index == last_reset_command || compare_resume) begin
             compare_enabled = 1'b1;
+            compare_resume = 1'b0;
           end
         end
         "O": begin
@@ -556,10 +614,16 @@ module tps_tb;
         end
         "M": begin
           $display("FIGURE %s_ns %0d", command_name[index], $rtoi($realtime));
+          if (command_name[index] == "idle_start") begin
+            idle_window = 1'b1;
+          end else if (command_name[index] == "idle_end") begin
+            idle_window = 1'b0;
+          end
         end
         "S": begin
           wait_for_words(count, DRAIN_LIMIT, "before the reset");
           compare_enabled = 1'b0;
+          compare_resume = 1'b1;
         end
         default: begin
         end
@@ -608,7 +672,15 @@ module tps_tb;
         end
       end
       2'd2: begin
-        if (word[55:48] == 8'h0E) begin
+        if (word[55:48] == 8'h0E && close_held) begin
+          held_readbacks = held_readbacks + 1;
+          $display("REFRESH_CYCLES after a close held through a BIST run: %0d, of which %0d waited for the run",
+                   word[15:0], held_wait);
+          if (held_waiting || word[15:0] < held_wait || word[15:0] > held_wait + REFRESH_LIMIT) begin
+            bench_error($sformatf("REFRESH_CYCLES reads %0d after a close that waited %0d cycles for a BIST run",
+                                  word[15:0], held_wait));
+          end
+        end else if (word[55:48] == 8'h0E) begin
           refresh_readbacks = refresh_readbacks + 1;
           if (word[15:0] > refresh_max) begin
             refresh_max = word[15:0];
@@ -663,8 +735,19 @@ module tps_tb;
   endtask
 
   always @(negedge clk) begin
+    if (held_waiting && bist_done === 1'b1 && previous_done !== 1'b1) begin
+      held_wait = cycle - held_close_cycle;
+      held_waiting = 1'b0;
+    end
+    previous_done = bist_done;
+  end
+
+  always @(negedge clk) begin
     if (out_ready !== 1'b1) begin
       last_ready_low_cycle = cycle;
+    end
+    if (idle_window && out_valid !== 1'b0) begin
+      bench_error($sformatf("egress word %h in the idle window, so the block had not drained", out_data));
     end
     if (out_valid === 1'b1 && out_ready === 1'b1 && rst_n === 1'b1) begin
       observe(out_data);
@@ -754,7 +837,9 @@ module tps_tb;
       end
       $display("refresh: %0d completed, %0d readbacks of REFRESH_CYCLES, longest %0d cycles",
                refresh_count, refresh_readbacks, refresh_max);
-      $display("FIGURE refresh_cycles %0d", refresh_max);
+      if (refresh_readbacks > 0) begin
+        $display("FIGURE refresh_cycles %0d", refresh_max);
+      end
     end else if (needs_refresh) begin
       bench_error("no refresh completed to measure");
     end
@@ -803,6 +888,9 @@ module tps_tb;
     if (test_name == "reset" && last_reset_command < 0) begin
       bench_error("the reset case applies no reset");
     end
+    if (test_name == "heldclose" && held_readbacks == 0) begin
+      bench_error("no REFRESH_CYCLES readback after a held close");
+    end
 
     $display("run %s: %0d words sent, %0d egress words compared, %0d discarded, %0d mismatches, %0d protocol errors",
              test_name, words_sent, words_compared, words_discarded, mismatches, protocol_errors);
@@ -833,6 +921,8 @@ module tps_tb;
     if (test_name == "resetrandom") begin
       build_reset_random();
       compare_enabled = 1'b1;
+    end else if (test_name == "heldclose") begin
+      build_held_close();
     end else begin
       read_stimulus({case_folder, "/", test_name, ".in"});
       read_expected({case_folder, "/", test_name, ".out"});
@@ -842,7 +932,7 @@ module tps_tb;
         last_reset_command = index;
       end
     end
-    if (test_name != "resetrandom" && last_reset_command < 0) begin
+    if (last_reset_command < 0) begin
       compare_enabled = 1'b1;
     end
     find_burst();
