@@ -393,6 +393,19 @@ def edges(lanes):
         case.close(use_vectors=False)
         case.ue(0x0510 + load // 2048, 228, 44, use_vectors=False)
 
+    # Subband 8 still holds the load alone, so whitening only scales each
+    # column. One imaginary part in every eighth column steps from -1024 to
+    # -499 and whitens to values on both sides of the negative limit, while
+    # the other parts stay small so that the scores do not saturate.
+    case.ue_start(0x0520, 256, 16, use_vectors=False)
+    for index, (prb, port) in enumerate(model.expected_columns(256, 16)):
+        values = [(8 * (antenna - port), 4 * (prb % 4) - 6) for antenna in range(8)]
+        if index % 8 == 0:
+            antenna = index // 8
+            values[antenna] = (values[antenna][0], -1024 + 75 * antenna)
+        case.column(prb, port, values)
+    case.ue_end()
+
     # orphans and rejects
     case.column(10, 0, case.interference.vector(10))
     case.ue_end()
