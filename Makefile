@@ -29,7 +29,7 @@ fourstate:
 	bash scripts/fourstate.sh
 
 function:
-	signoff run signoff/tps.toml --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/function
+	signoff run signoff/tps.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out build/signoff/function
 
 # the flow through placement and its checks; an own check that fails stands as open only while
 # signoff/pending lists it

@@ -252,6 +252,13 @@ values, 24-bit Grams, exact accumulation) need about 30 multipliers of 16 to
 and a 10-word result buffer in flip-flops. ``LANES`` stays at 4, its floor,
 because the count is above 50,000 at 4 lanes already.
 
+Pipelining the paths that missed the clock after placement (commit fcc5c1a)
+added 4,700 flops and brought the count to 215,617 cells: lanes 30,075,
+factorizer 41,372, whitening and Gram 77,994, scoring 39,889 and report
+formatter 14,702, the rest unchanged (runs/cell_count.md). At this size the
+flat block does not route on a 47 GB machine (run route-1), so the count
+is a layout problem as well as a budget one.
+
 Clock, reset and modes
 ----------------------
 
@@ -306,6 +313,13 @@ gate whose enable is tied high, so that every branch from the root passes
 exactly one gate cell and gated and free branches have the same depth. The
 test enable of every gate is ``test_mode``. The tree is balanced to 80 ps of
 skew, and registers on port paths are held within 40 ps of the mean arrival.
+
+The tree builder builds the tree behind each gate on its own. The SRAM clock
+pins are taken off before it runs and each gets its own buffer afterwards,
+fed from the net ahead of the nearest leaf buffer of its gate's tree, so a
+macro is clocked at the level of its unit's registers. Gates whose trees
+arrive early get buffers ahead of their clock pin until every gate's mean
+sink arrival is within 12 ps of the latest one.
 
 Floorplan
 ---------

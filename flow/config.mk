@@ -61,6 +61,7 @@ export TPS_CORE_MARGIN = 2.16
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(TPS_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(TPS_FLOW)/resize_post.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TPS_FLOW)/resize_post.tcl
 export TPS_SCAN_CHAINS = 16
 
 # clock tree and repair

@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 TPS_WORK ?= $(CURDIR)/build/flow
-TPS_PLACED ?= 3_place.odb
+TPS_PLACED ?= 3_6_place_repair_timing.odb
 TPS_RESULTS = $(TPS_WORK)/results/asap7/tps/base
 
 # The platform sets DONT_USE_CELLS itself, so the list is given here in full. DFFHQx4 has no scan twin.
@@ -16,8 +16,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 flow-synth:
 	$(ORFS) synth
 
+# placement, then the flow's setup repair on the placed database (3_6), which the checks read
 flow-place:
 	$(ORFS) place
+	$(ORFS) do-3_6_place_repair_timing
 
 flow-cts:
 	$(ORFS) cts

@@ -10,55 +10,62 @@ wideband goes to the uplink scheduler. The block is flat in ASAP7 at
 983.04 MHz with 4 accumulation lanes and 15 SRAM macros, memory BIST and
 scan. It is not signed off.
 
-![placed layout, run place-2: flops coloured by unit, other cells grey, macros outlined](runs/place-2.png)
+![placed layout, run place-4: flops coloured by unit, other cells grey, macros outlined](runs/place-4.png)
 
-The picture is run place-2 (commit e642166): ingress orange, lanes blue,
+The picture is run place-4 (commit fcc5c1a): ingress orange, lanes blue,
 factorizer green, whitening yellow, scoring red, report pink.
 
 ## Targets
 
-Bench and mutant figures come from the bench and `signoff run --only
-design,bench,mutants` on commit 25cda11. Layout figures come
-from run place-2 (runs/place-2.rst, commit e642166 with Booth multipliers),
-whose RTL predates the lane stages of commit aa327de.
+Bench, coverage and mutant figures come from the bench and `signoff run
+--only lock,design,bench,mutants,coverage` on commit 64c9cf7. Layout figures
+come from run place-4 (runs/place-4.rst, commit fcc5c1a) unless another run
+is named. The RTL of both is the same.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clock at SS 0.63 V 100 C, placed worst setup slack | 1.017 ns, slack of -51 ps or better after placement | -465.6 ps on the current RTL (open; -354.5 in place-2 on older RTL, -564.1 in place-1) | place-3 |
+| clock at SS 0.63 V 100 C, placed worst setup slack | 1.017 ns, slack of -51 ps or better after placement | -55.1 ps after placement, +0.1 ps after the flow's post-placement setup repair | place-4 |
 | neighbor-vector interval x lanes | 36 cycles | 9 x 4 = 36 | bench, workload |
-| refresh, close accepted to factors complete | 2,400 cycles | 2,321 (worst, short UEs) | bench, shortue |
-| report latency, last column to last word | 2,000 cycles | 1,606 (worst, short UEs) | bench, shortue |
-| BIST, all 15 macros | 20,000 cycles | 4,472 start to done, March 1,280 (two-port) and 2,560 (single-port) | bench, bist |
-| placed cells | about 50,000 (estimate) | 234,326 instances; estimate corrected in the specification | place-2 |
-| synthesized cells against the locked size | 150,000 (1.5 x 100,000) | 204,750 (open) | place-2 |
-| outline | 1.6:1 at 54% starting utilization | core 310.6 x 194.4 um, 53.9% | place-2 |
-| clock skew | 80 ps | open, no clock tree yet | |
-| SLVT share | 25% | open | |
-| idle power against full load | 15% | open | |
-| static IR drop | 3% | open | |
-| scan chains | at most 16, within 10% | 16 chains of 1,266 or 1,267 flops (placement stage, scripts/check_floorplan.tcl) | place-1 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | signoff mutants |
+| refresh, close accepted to factors complete | 2,400 cycles | 2,348 (worst, short UEs) | bench, shortue |
+| report latency, last column to last word | 2,000 cycles | 1,618 (worst, short UEs) | bench, shortue |
+| BIST, all 15 macros | 20,000 cycles | 4,505 start to done, March 1,280 (two-port) and 2,560 (single-port) | bench, bist |
+| placed cells | about 50,000 (estimate) | 220,721 instances; estimate corrected in the specification | place-4 |
+| synthesized cells against the locked size | 150,000 (1.5 x 100,000) | 215,516 (open) | place-4 |
+| outline | 1.6:1 at 54% starting utilization | core 325.296 x 203.040 um, 53.9% | place-4 |
+| clock skew | 80 ps | 82.0 ps at the slow corner, 59.5 at the fast, placement parasitics (open) | route-1 placement, tree rebuilt with the balanced gates |
+| port registers against the mean clock arrival | 40 ps | 38.5 ps (slow), 26.7 ps (fast) | as above |
+| SLVT share | 25% | 9.7% of cells after the tree | route-1 |
+| idle power against full load | 15% | open, no final netlist | |
+| static IR drop | 3% | open, no final database | |
+| scan chains | at most 16, within 10% | 16 chains of 1,745 or 1,746 flops; the shift simulation passes on place-3 and route-1 | place-4, scripts/scan_shift.sh |
+| coverage | 90% of lines and branches | 99.9% of lines and 99.9% of branches, 11 exclusions with reasons | signoff coverage |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants |
 | TPMI agreement with a float reference | | 94.4% subband, 95.5% wideband over 400 scenarios | runs/width_study.md |
 
 ## Closed and open
 
 Closed: the specification, interface and review table; the bit-exact model
-with its float reference and width study; the full RTL at full size; the
-testbench, whose eight runs pass against the model's cases; the mutant
-check; the four-state run; two synthesis and placement runs at 983 MHz with
-the scan chains stitched; the early sign-off run on the placed database; the
-sign-off configuration with the locked limits.
+with its float reference and width study; the full RTL at full size,
+pipelined so that placed timing closes after the flow's setup repair; the
+testbench, whose nine runs pass against the model's cases, with coverage
+turned on in CI; the mutant check at 30 of 30; the four-state run; the clock
+tree with the macros on the register tree and the gates' trees balanced; the
+own checks for skew, port arrival, utilization, SLVT share, chains, idle
+power and scan shift; global routing with no overflow; the early sign-off
+run on the placed database; the sign-off configuration with the locked
+limits.
 
-Open: placed timing (-465.6 ps against -51 ps in place-3 on commit 8c90e83;
-the scoring's bank write decode, the whitening's and factorizer's operand
-selects still need registers, see runs/place-3.rst); the cell
-count, which is four times the plan's estimate and over the locked size; the
-two surviving
-mutants (tps_ingress.sv line 136, tps_factor_normalize.sv line 19) that need
-better tests; the clock tree, routing, GDS and the full sign-off, which have
-not been run. Every known
-miss is listed in signoff/pending with its figure. The block is flat, so
-there is no hierarchy to time flat.
+Open: detailed routing, and with it the GDS, the final database and netlist
+and the whole sign-off run. The router ran out of the machine's 47 GB in its
+first pass at 8 and at 4 threads on the 250,000-instance flat block (run
+route-1), so the cell count, four times the plan's estimate and over the
+locked size, now blocks the layout as well. Placed timing misses the -51 ps
+bar by 4 ps before the flow's setup repair (two endpoints in one
+square-root core). The clock skew is 2 ps over its target. The RTL is not
+frozen, since routing the block calls for fewer cells or partitions, which
+are RTL changes; the outline above is the current one and is not frozen.
+Every known miss is listed in signoff/pending with its figure. The block is
+flat, so there is no hierarchy to time flat.
 
 ## Repository
 
@@ -86,8 +93,11 @@ KLayout. Python 3 with numpy and pytest runs the model and its tests.
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs (`.ci/run`): model tests, unit benches, the four-state run, `signoff run --only lock,design,bench,mutants`, the flow through placement with its checks and `signoff run --early` |
+| `make test` | what CI runs (`.ci/run`): model tests, unit benches, the four-state run, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement and its setup repair, with its checks and `signoff run --early` |
 | `make model-test` | model tests only |
 | `make cases` | regenerates tests/cases from the model |
 | `make -f flow/flow.mk flow-place` | synthesis, floorplan and placement into build/flow |
 | `make cell-count` | cell count by unit into runs/cell_count.md |
+| `make -f flow/flow.mk flow-finish TPS_WORK=...` | clock tree, routing, fill, final report and GDS from a placed database |
+| `make signoff` | the level from a clean checkout to GDS, then `signoff run` and the own layout checks (outside CI) |
+| `make views` | hand-off views into build/views: GDS, abstract LEF, Liberty for each corner, netlist, SPEF and the SDC of each mode |

@@ -9,3 +9,7 @@ parasitics). Records of the runs are beside this file.
 | place-1 | before ec94839 | detailed placement | -564.1 | -764.2 | not run | not routed | not routed | 244,211 | 35,765 (59%) | place-1.rst |
 | place-2 | e642166 + `-booth` | detailed placement | -354.5 | -384.6 | not run | not routed | not routed | 234,326 | 34,781 (58%) | place-2.rst |
 | place-3 | 8c90e83 + `-booth`, macro-grid M7 straps | detailed placement | -465.6 | -659.7 | -8.3 (ideal clocks) | 0.193 (global placement) | not routed | 234,319 | 35,235 (57%) | place-3.rst |
+| place-4 | fcc5c1a | detailed placement | -55.1 | -1.9 | not run | 0.195 (global placement) | not routed | 220,721 | 35,764 (54%) | place-4.rst |
+| place-4, 3_6 | fcc5c1a, flow of this change | post-placement setup repair | +0.1 | 0 | +0.1 (ideal clocks) | | not routed | 220,724 | 35,764 (54%) | place-4.rst |
+| route-1 | 8c90e83 (place-3) | global routing; detailed routing out of memory | -519.4 (global routing, setup not repaired) | | -94.5 after 20,277 hold buffers | 0 (global routing) | not routed | 250,134 cells | | route-1.rst |
+
