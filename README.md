@@ -31,10 +31,10 @@ is named. The RTL of both is the same.
 | BIST, all 15 macros | 20,000 cycles | 4,505 start to done, March 1,280 (two-port) and 2,560 (single-port) | bench, bist |
 | placed cells | about 50,000 (estimate) | 220,721 instances; estimate corrected in the specification | place-4 |
 | synthesized cells against the locked size | 150,000 (1.5 x 100,000) | 215,516 (open) | place-4 |
-| outline | 1.6:1 at 54% starting utilization | core 325.296 x 203.040 um, 53.9% | place-4 |
-| clock skew | 80 ps | 82.0 ps at the slow corner, 59.5 at the fast, placement parasitics (open) | route-1 placement, tree rebuilt with the balanced gates |
-| port registers against the mean clock arrival | 40 ps | 38.5 ps (slow), 26.7 ps (fast) | as above |
-| SLVT share | 25% | 9.7% of cells after the tree | route-1 |
+| outline | 1.6:1 at 54% starting utilization | core 325.296 x 203.040 um, 54.0% at the start and 56.9% after the tree | place-4, route-2 |
+| clock skew | 80 ps | 77.2 ps at the slow corner, 60.1 at the fast, placement parasitics; not yet on a routed database | route-2 |
+| port registers against the mean clock arrival | 40 ps | 15.6 ps (slow), 8.8 ps (fast) | route-2 |
+| SLVT share | 25% | 7.3% of cells (6.6% of cell area) after the tree and its repair | route-2 |
 | idle power against full load | 15% | open, no final netlist | |
 | static IR drop | 3% | open, no final database | |
 | scan chains | at most 16, within 10% | 16 chains of 1,745 or 1,746 flops; the shift simulation passes on place-3 and route-1 | place-4, scripts/scan_shift.sh |
@@ -51,7 +51,8 @@ testbench, whose nine runs pass against the model's cases, with coverage
 turned on in CI; the mutant check at 30 of 30; the four-state run; the clock
 tree with the macros on the register tree and the gates' trees balanced; the
 own checks for skew, port arrival, utilization, SLVT share, chains, idle
-power and scan shift; global routing with no overflow; the early sign-off
+power and scan shift; global routing of the pipelined design with no
+overflow (run route-2); the early sign-off
 run on the placed database; the sign-off configuration with the locked
 limits.
 
@@ -61,7 +62,9 @@ first pass at 8 and at 4 threads on the 250,000-instance flat block (run
 route-1), so the cell count, four times the plan's estimate and over the
 locked size, now blocks the layout as well. Placed timing misses the -51 ps
 bar by 4 ps before the flow's setup repair (two endpoints in one
-square-root core). The clock skew is 2 ps over its target. The RTL is not
+square-root core). After the clock tree (run route-2) setup is met to 2 ps
+but hold misses by 59 ps on scan-in pins after 21,082 hold buffers, since the
+chains are stitched before the tree. The RTL is not
 frozen, since routing the block calls for fewer cells or partitions, which
 are RTL changes; the outline above is the current one and is not frozen.
 Every known miss is listed in signoff/pending with its figure. The block is

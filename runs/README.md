@@ -12,4 +12,5 @@ parasitics). Records of the runs are beside this file.
 | place-4 | fcc5c1a | detailed placement | -55.1 | -1.9 | not run | 0.195 (global placement) | not routed | 220,721 | 35,764 (54%) | place-4.rst |
 | place-4, 3_6 | fcc5c1a, flow of this change | post-placement setup repair | +0.1 | 0 | +0.1 (ideal clocks) | | not routed | 220,724 | 35,764 (54%) | place-4.rst |
 | route-1 | 8c90e83 (place-3) | global routing; detailed routing out of memory | -519.4 (global routing, setup not repaired) | | -94.5 after 20,277 hold buffers | 0 (global routing) | not routed | 250,134 cells | | route-1.rst |
+| route-2 | fcc5c1a (place-4) | global routing | -1.7 after the tree and its repair; -77.2 at global routing, not repaired | | -58.7 after 21,082 hold buffers (scan-in pins) | 0 (global routing) | not routed | 235,422 cells | 37,605 (56.9%) | route-2.rst |
 
