@@ -361,3 +361,13 @@ for its scan twin ``SDFH``, and after global placement the flops are stitched
 into 16 chains by placement, with lengths within 10% of each other. Because
 ``SDFH`` has only an inverting output, each chain inverts. Macros are outside
 the chains.
+
+Once the clock tree is built, each chain keeps its flops and its ports but is
+stitched again so that the flops on one leaf clock net follow each other, the
+leaf groups in the order of their mean position in the placed chain. A link
+between two flops on one leaf net sees almost no skew, so only the links
+between groups need hold repair. On the tree of run route-2 the hold repair
+of the placement-ordered chains found 19,882 endpoints short of hold, most of
+them scan inputs. Stitched again on that tree, with its scan-path hold buffers
+taken out, the chains formed 2,563 leaf groups and left 443 scan inputs short
+of hold at placement parasitics.

@@ -149,6 +149,9 @@ foreach gate $gates {
 }
 detailed_placement
 
+# scan chains in leaf order
+source $::env(TPS_ROOT)/flow/scan_restitch.tcl
+
 # port budgets against the built tree
 # The SDC is read again now that clocks are propagated, so that each port delay counts from the register
 # nearest the mean clock arrival. Repair follows, since the tree step's own repair is skipped for this.

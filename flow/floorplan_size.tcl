@@ -33,6 +33,12 @@ set width_step 0.432
 set core_height [expr {round(sqrt($core_area / $aspect) / $height_step) * $height_step}]
 set core_width [expr {ceil($core_area / $core_height / $width_step) * $width_step}]
 
+# The outline is frozen with the RTL: from then on the core keeps the size that was derived at freeze.
+if {[info exists ::env(TPS_CORE_WIDTH)] && [info exists ::env(TPS_CORE_HEIGHT)]} {
+  set core_width $::env(TPS_CORE_WIDTH)
+  set core_height $::env(TPS_CORE_HEIGHT)
+}
+
 set core_ux [expr {$margin + $core_width}]
 set core_uy [expr {$margin + $core_height}]
 set die_ux [expr {$core_ux + $margin}]

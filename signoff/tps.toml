@@ -1,5 +1,7 @@
 include = "signoff/tps.limits.toml"
 design = "design.json"
+# 220,000 instances flat: every tool gets four times its usual time
+patience = 4
 
 [vars]
 work = "build/flow"
