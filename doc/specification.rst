@@ -255,9 +255,24 @@ because the count is above 50,000 at 4 lanes already.
 Pipelining the paths that missed the clock after placement (commit fcc5c1a)
 added 4,700 flops and brought the count to 215,617 cells: lanes 30,075,
 factorizer 41,372, whitening and Gram 77,994, scoring 39,889 and report
-formatter 14,702, the rest unchanged (runs/cell_count.md). At this size the
-flat block does not route on a 47 GB machine (run route-1), so the count
-is a layout problem as well as a budget one.
+formatter 14,702, the rest unchanged. At that size detailed routing ran out
+of the machine's 47 GB (run route-1), and finished only with 56 GB of swap
+space added (run route-3).
+
+The datapaths were then made smaller without changing any result. The Gram
+builds its products as Booth rows into one carry-save tree for each sum and
+shares five adders among its 16 accumulators. The scoring unit normalizes
+Gram entries on its rank-2 multiplier in idle cycles and keeps two product
+units instead of three. The factorizer's three Newton cores share one
+multiplier, and the scaler's multiply has two pieces instead of eight. The
+report formatter stores narrower tokens and queue entries and reads the queue
+through a one-hot pointer. The count fell to 174,015 cells (runs/cell_count.md):
+factorizer 33,245, whitening and Gram 61,027, scoring 27,552 and report
+formatter 10,363. The scoring unit cannot take more cycles a job, because
+short UEs then queue behind it and the refresh passes 2,400 cycles, and the
+Gram is busy in 8 of the 9 cycles of a port-3 column. Going further needs
+narrower operands or a lower column rate, which the width study and the
+throughput target rule out.
 
 Clock, reset and modes
 ----------------------

@@ -56,6 +56,9 @@ export MAX_ROUTING_LAYER = M7
 export TPS_UTILIZATION = 0.54
 export TPS_ASPECT = 1.6
 export TPS_CORE_MARGIN = 2.16
+# outline frozen with the RTL (run place-5): 54% of the core at 1.6:1 from that synthesis
+export TPS_CORE_WIDTH = 298.944
+export TPS_CORE_HEIGHT = 187.920
 
 # placement
 export PLACE_DENSITY = 0.62

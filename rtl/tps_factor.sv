@@ -280,7 +280,7 @@ module tps_factor #(
         closed_rd_addr[lane] <= address_of(subband, row_entry);
       end else if (source_read && source_lane == LANE_BITS'(lane)) begin
         closed_rd_addr[lane] <= address_of(subband, source_entry);
-      end else if (background_grant && background_lane == LANE_BITS'(lane)) begin
+      end else begin
         closed_rd_addr[lane] <= address_of(background_subband, background_entry);
       end
     end
@@ -442,16 +442,6 @@ module tps_factor #(
     end
   end
 
-  // row 7 of the column before, kept for the straddling factor word. it is
-  // kept by subband, as the pipeline to the packer is longer than a task
-  logic [31:0] straddles [9];
-
-  always_ff @(posedge clk) begin
-    if (data_straddle) begin
-      straddles[data_subband] <= row_word[31:0];
-    end
-  end
-
   // operands
   logic        operand_valid;
   logic        operand_first;
@@ -482,17 +472,16 @@ module tps_factor #(
 
   // covariance words: normalized off-diagonal starts, and diagonal starts
   // with the load added. the load is added in two 16-bit halves, the carry
-  // of the low half registered
+  // of the low half registered. the load register is written only at the
+  // start, so it is read directly
   logic               source_valid;
   logic               source_is_diagonal;
   logic [63:0]        source_value;
-  logic [29:0]        source_load;
   logic [3:0]         source_subband;
   logic               low_valid;
   logic               low_is_diagonal;
   logic [16:0]        low_real;
   logic [15:0]        low_real_high;
-  logic [13:0]        low_load_high;
   logic [31:0]        low_imag;
   logic [3:0]         low_subband;
   logic               value_valid;
@@ -525,16 +514,14 @@ module tps_factor #(
   always_ff @(posedge clk) begin
     source_is_diagonal <= data_source_diagonal;
     source_value <= source_word;
-    source_load <= data_source_diagonal ? diagonal_load : 30'd0;
     source_subband <= data_subband;
     low_is_diagonal <= source_is_diagonal;
-    low_real <= 17'(source_value[15:0]) + 17'(source_load[15:0]);
+    low_real <= 17'(source_value[15:0]) + 17'(source_is_diagonal ? diagonal_load[15:0] : 16'd0);
     low_real_high <= source_value[31:16];
-    low_load_high <= source_load[29:16];
     low_imag <= source_value[63:32];
     low_subband <= source_subband;
     value_is_diagonal <= low_is_diagonal;
-    value_real <= {17'(signed'(low_real_high)) + 17'(low_load_high) + 17'(low_real[16]), low_real[15:0]};
+    value_real <= {17'(signed'(low_real_high)) + 17'(low_is_diagonal ? diagonal_load[29:16] : 14'd0) + 17'(low_real[16]), low_real[15:0]};
     value_imag <= 33'(signed'(low_imag));
     normal_is_diagonal <= value_is_diagonal;
   end
@@ -564,14 +551,12 @@ module tps_factor #(
     .normal   (normal_imag)
   );
 
+  // the starts are taken every cycle, because each is read exactly in the
+  // cycle after its source word leaves the normalizers
   always_ff @(posedge clk) begin
-    if (normal_valid && !normal_is_diagonal) begin
-      start_real <= normal_real;
-      start_imag <= normal_imag;
-    end
-    if (normal_valid && normal_is_diagonal) begin
-      diagonal_start <= normal_real < 0 ? 30'd0 : 30'(normal_real) << 15;
-    end
+    start_real <= normal_real;
+    start_imag <= normal_imag;
+    diagonal_start <= normal_real < 0 ? 30'd0 : 30'(normal_real) << 15;
   end
 
   // multiply and accumulate
@@ -701,10 +686,8 @@ module tps_factor #(
         closed_wr_en[lane] <= update_valid && update_lane == LANE_BITS'(lane);
       end
     end
-    if (update_valid) begin
-      write_address <= address_of(update_subband, update_entry);
-      write_data <= {2'b00, update_diagonal, update_factor};
-    end
+    write_address <= address_of(update_subband, update_entry);
+    write_data <= {2'b00, update_diagonal, update_factor};
   end
 
   always_comb begin
@@ -791,7 +774,7 @@ module tps_factor #(
   logic [31:0] old_half;
   logic        pending_valid;
   logic [7:0]  pending_address;
-  logic [63:0] pending_data;
+  logic [22:0] pending_old;
 
   assign result_subband = result_tag[6:3];
   assign result_column = result_tag[2:0];
@@ -841,6 +824,54 @@ module tps_factor #(
     end
   end
 
+  // row 7 of the column before, kept for the straddling factor word. every
+  // task past column 0 reads one and its pivot entry's factor takes it at
+  // the packer, in task order. the pipeline to the packer holds at most
+  // three tasks, so four places are enough
+  localparam int STRADDLE_DEPTH = 4;
+
+  logic [31:0] straddles [STRADDLE_DEPTH];
+  logic [1:0]  straddle_head;
+  logic [1:0]  straddle_tail;
+  logic [2:0]  straddle_count;
+  logic        straddle_take;
+
+  assign straddle_take = factor_valid && factor_tag[4:2] == factor_tag[7:5] + 3'd1 && factor_tag[7:5] != 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      straddle_head <= 2'd0;
+      straddle_tail <= 2'd0;
+      straddle_count <= 3'd0;
+    end else begin
+      if (data_straddle) begin
+        straddle_tail <= straddle_tail + 2'd1;
+      end
+      if (straddle_take) begin
+        straddle_head <= straddle_head + 2'd1;
+      end
+      straddle_count <= straddle_count + 3'(data_straddle) - 3'(straddle_take);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (data_straddle) begin
+      straddles[straddle_tail] <= row_word[31:0];
+    end
+  end
+
+  // checks
+  always @(posedge clk) begin
+    if (!rst && data_straddle) begin
+      straddle_room: assert (straddle_count < 3'(STRADDLE_DEPTH) || straddle_take)
+        else $error("factor: straddle queue overflow");
+    end
+    if (!rst && straddle_take) begin
+      straddle_held: assert (straddle_count != 3'd0)
+        else $error("factor: straddle taken from an empty queue");
+    end
+  end
+
   // factor words
   logic        word_valid;
   logic [7:0]  word_address;
@@ -854,7 +885,7 @@ module tps_factor #(
     .subband      (factor_tag[11:8]),
     .column       (factor_tag[7:5]),
     .row          (factor_tag[4:2]),
-    .straddle     (straddles[factor_tag[11:8]]),
+    .straddle     (straddles[straddle_head]),
     .word_valid   (word_valid),
     .word_address (word_address),
     .word_data    (word_data)
@@ -870,10 +901,12 @@ module tps_factor #(
     end
   end
 
+  // only the old pivot is kept for the pending word. the new one stays in
+  // the result registers until the next result, at least six cycles on
   always_ff @(posedge clk) begin
     if (result_valid && result_column[0]) begin
       pending_address <= 8'(result_subband) * 8'd18 + 8'd14 + 8'(result_column[2:1]);
-      pending_data <= {new_half, old_half};
+      pending_old <= old_half[22:0];
     end
   end
 
@@ -886,9 +919,9 @@ module tps_factor #(
     if (word_valid) begin
       bank_addr <= word_address;
       bank_wdata <= word_data;
-    end else if (pending_valid) begin
+    end else begin
       bank_addr <= pending_address;
-      bank_wdata <= pending_data;
+      bank_wdata <= {new_half, old_half[31:23], pending_old};
     end
   end
 

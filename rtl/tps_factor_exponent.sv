@@ -56,27 +56,22 @@ module tps_factor_exponent (
   assign read_diagonal = issued[2:0];
 
   // diagonal with load, added in two 16-bit halves after the lane select.
-  // the load is copied next to the adder, which is safe because the first
-  // diagonal returns several cycles after the start
-  logic [29:0] load;
+  // the load register is written only at the start, so it is read directly
   logic        low_valid;
   logic        low_first;
   logic        low_last;
   logic [16:0] low_sum;
   logic [15:0] value_high;
-  logic [13:0] load_high;
 
   always_ff @(posedge clk) begin
-    load <= diagonal_load;
     value <= return_value;
     value_first <= returned == 4'd0;
     value_last <= returned == 4'd7;
-    low_sum <= 17'(value[15:0]) + 17'(load[15:0]);
+    low_sum <= 17'(value[15:0]) + 17'(diagonal_load[15:0]);
     value_high <= value[31:16];
-    load_high <= load[29:16];
     low_first <= value_first;
     low_last <= value_last;
-    sum <= {17'(signed'(value_high)) + 17'(load_high) + 17'(low_sum[16]), low_sum[15:0]};
+    sum <= {17'(signed'(value_high)) + 17'(diagonal_load[29:16]) + 17'(low_sum[16]), low_sum[15:0]};
     sum_first <= low_first;
     sum_last <= low_last;
   end
@@ -112,12 +107,20 @@ module tps_factor_exponent (
     end
   end
 
-  tps_factor_normalize u_normalize (
-    .clk      (clk),
-    .value    (first_diagonal),
-    .exponent (exponent),
-    .normal   (normal)
-  );
+  // pivot 0. a negative first diagonal is floored at the square root
+  // whatever its value, so it is passed on as zero. any other is below
+  // 2^exponent, so its shift needs neither clamp nor saturation
+  logic [15:0] positive;
+
+  assign positive = {16{!first_diagonal[32]}};
+
+  always_ff @(posedge clk) begin
+    if (exponent >= 6'd15) begin
+      normal <= 16'(first_diagonal >>> (exponent - 6'd15)) & positive;
+    end else begin
+      normal <= 16'(first_diagonal <<< (6'd15 - exponent)) & positive;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (normal_valid) begin

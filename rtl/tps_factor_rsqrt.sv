@@ -121,130 +121,112 @@ module tps_factor_rsqrt #(
     end
   end
 
-  // newton steps, fifteen cycles a pivot. a multiply takes three steps:
+  // newton steps, fifteen cycles a pivot. a multiply takes three stages:
   // partial products of the three 6-bit parts of the second operand, their
-  // sum, and the next operands from that sum. operands are
-  // loaded into registers a step ahead, so each multiplier is fed straight
-  // from flops. a pivot goes to the first free of three cores, at least six
-  // cycles after the last start, so that results stay as far apart as the
-  // pivot store expects
-  localparam int CORES = 3;
-  localparam int STEPS = 15;
+  // sum, and the next operands from that sum. one multiplier serves up to
+  // three pivots in turn, each pivot's record travelling round the three
+  // stages with its data, so a pivot may start only in a cycle when the
+  // record leaving the sum stage is free or finishing. starts stay at
+  // least six cycles apart, so that results stay as far apart as the pivot
+  // store expects
+  localparam int MULTIPLIES = 5;
+  localparam int SPACING = 5;
 
-  logic [CORES-1:0] core_busy;
-  logic [CORES-1:0] core_free;
-  logic [CORES-1:0] core_start;
-  logic [CORES-1:0] core_early;
-  logic [CORES-1:0] core_last;
-  logic             spaced;
+  typedef struct packed {
+    logic                valid;
+    logic [2:0]          multiply;
+    logic [15:0]         normal;
+    logic [16:0]         estimate;
+    logic [2:0]          half_shift;
+    logic                floored;
+    logic [TAG_BITS-1:0] tag;
+  } record_t;
 
-  assign spaced = core_early == '0;
-  assign table_advance = table_valid && spaced && core_free != '0;
+  record_t            operand_record;
+  record_t            partial_record;
+  record_t            sum_record;
+  logic [SPACING-1:0] recent;
+  logic               slot_free;
+  logic               start;
+  logic               sum_last;
+  logic [35:0]        product;
+  logic [17:0]        multiplier_b;
+  logic [16:0]        multiplicands [3];
+  logic [23:0]        partials [3];
 
-  always_comb begin
-    core_start = '0;
-    for (int core = CORES - 1; core >= 0; core--) begin
-      if (core_free[core]) begin
-        core_start = '0;
-        core_start[core] = table_advance;
-      end
+  assign sum_last = sum_record.valid && sum_record.multiply == 3'(MULTIPLIES - 1);
+  assign slot_free = !sum_record.valid || sum_last;
+  assign table_advance = table_valid && recent == '0 && slot_free;
+  assign start = table_advance;
+
+  // records and second operand
+  always_ff @(posedge clk) begin
+    partial_record <= operand_record;
+    sum_record <= partial_record;
+    if (start) begin
+      operand_record.valid <= 1'b1;
+      operand_record.multiply <= 3'd0;
+      operand_record.normal <= table_normal;
+      operand_record.estimate <= table_seed;
+      operand_record.half_shift <= table_half_shift;
+      operand_record.floored <= table_floored;
+      operand_record.tag <= table_tag;
+      multiplier_b <= table_square;
+    end else begin
+      operand_record <= sum_record;
+      operand_record.valid <= sum_record.valid && !sum_last;
+      operand_record.multiply <= sum_record.multiply + 3'd1;
+      case (sum_record.multiply)
+        3'd0: multiplier_b <= THREE - product[33:16];
+        3'd1: begin
+          operand_record.estimate <= product[33:17];
+          multiplier_b <= 18'(product[33:17]);
+        end
+        3'd2: multiplier_b <= product[33:16];
+        default: multiplier_b <= THREE - product[33:16];
+      endcase
+    end
+    if (rst) begin
+      operand_record.valid <= 1'b0;
+      partial_record.valid <= 1'b0;
+      sum_record.valid <= 1'b0;
     end
   end
 
-  logic [16:0]         core_mantissa [CORES];
-  logic [2:0]          core_half_shift [CORES];
-  logic                core_floored [CORES];
-  logic [TAG_BITS-1:0] core_tag [CORES];
+  // the first operand is loaded into one register for each part, kept
+  // apart in synthesis so that each copy feeds a single multiplier
+  for (genvar part = 0; part < 3; part++) begin : g_part
+    logic [16:0] copy;
 
-  for (genvar core = 0; core < CORES; core++) begin : g_core
-    logic [STEPS-1:0] step;
-    logic [15:0]      normal;
-    logic [16:0]      seed;
-    logic [16:0]      estimate;
-    logic [35:0]      product;
-    logic [16:0]      multiplicands [3];
-    logic [17:0]      multiplier_b;
-    logic [23:0]      partials [3];
-
-    assign core_free[core] = !core_busy[core] || step[STEPS-1];
-    assign core_early[core] = |step[4:0];
-    assign core_last[core] = step[STEPS-1];
-    assign core_mantissa[core] = product[33:17];
-
-    // operand load steps
-    always_ff @(posedge clk) begin
-      if (core_start[core]) begin
-        normal <= table_normal;
-        seed <= table_seed;
-        core_half_shift[core] <= table_half_shift;
-        core_floored[core] <= table_floored;
-        core_tag[core] <= table_tag;
-        multiplier_b <= table_square;
-      end
-      if (step[2]) begin
-        multiplier_b <= THREE - product[33:16];
-      end
-      if (step[5]) begin
-        estimate <= product[33:17];
-        multiplier_b <= 18'(product[33:17]);
-      end
-      if (step[8]) begin
-        multiplier_b <= product[33:16];
-      end
-      if (step[11]) begin
-        multiplier_b <= THREE - product[33:16];
-      end
-    end
-
-    // the first operand is loaded into one register for each part, kept
-    // apart in synthesis so that each copy feeds a single multiplier
-    for (genvar part = 0; part < 3; part++) begin : g_part
-      logic [16:0] copy;
-
-      (* keep *) always_ff @(posedge clk) begin
-        if (core_start[core]) begin
-          copy <= 17'(table_normal);
-        end
-        if (step[2]) begin
-          copy <= seed;
-        end
-        if (step[5]) begin
-          copy <= product[33:17];
-        end
-        if (step[8]) begin
-          copy <= 17'(normal);
-        end
-        if (step[11]) begin
-          copy <= estimate;
-        end
-      end
-
-      assign multiplicands[part] = copy;
-    end
-
-    // multiply and sum
-    always_ff @(posedge clk) begin
-      for (int part = 0; part < 3; part++) begin
-        partials[part] <= multiplicands[part] * multiplier_b[part*6 +: 6];
-      end
-      if (step[1] || step[4] || step[7] || step[10] || step[13]) begin
-        product <= (36'(partials[2]) << 12) + (36'(partials[1]) << 6) + 36'(partials[0]);
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        core_busy[core] <= 1'b0;
-        step <= '0;
-      end else if (core_start[core]) begin
-        core_busy[core] <= 1'b1;
-        step <= STEPS'(1);
-      end else if (step[STEPS-1]) begin
-        core_busy[core] <= 1'b0;
-        step <= '0;
+    (* keep *) always_ff @(posedge clk) begin
+      if (start) begin
+        copy <= 17'(table_normal);
       end else begin
-        step <= step << 1;
+        case (sum_record.multiply)
+          3'd0: copy <= sum_record.estimate;
+          3'd1: copy <= product[33:17];
+          3'd2: copy <= 17'(sum_record.normal);
+          default: copy <= sum_record.estimate;
+        endcase
       end
+    end
+
+    assign multiplicands[part] = copy;
+  end
+
+  // multiply and sum
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 3; part++) begin
+      partials[part] <= multiplicands[part] * multiplier_b[part*6 +: 6];
+    end
+    product <= (36'(partials[2]) << 12) + (36'(partials[1]) << 6) + 36'(partials[0]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      recent <= '0;
+    end else begin
+      recent <= {recent[SPACING-2:0], start};
     end
   end
 
@@ -264,23 +246,19 @@ module tps_factor_rsqrt #(
       end else if (table_advance) begin
         table_valid <= 1'b0;
       end
-      result_valid <= core_last != '0;
+      result_valid <= sum_last;
     end
   end
 
-  // results are at least six cycles apart, so one core at most is in its
-  // last step
   always_ff @(posedge clk) begin
-    for (int core = 0; core < CORES; core++) begin
-      if (core_last[core]) begin
-        mantissa <= core_mantissa[core];
-        half_shift <= core_half_shift[core];
-        floored <= core_floored[core];
-        result_tag <= core_tag[core];
-      end
+    if (sum_last) begin
+      mantissa <= product[33:17];
+      half_shift <= sum_record.half_shift;
+      floored <= sum_record.floored;
+      result_tag <= sum_record.tag;
     end
   end
 
-  assign idle = !front_valid && !table_valid && core_busy == '0;
+  assign idle = !front_valid && !table_valid && !operand_record.valid && !partial_record.valid && !sum_record.valid;
 
 endmodule

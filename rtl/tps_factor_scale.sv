@@ -62,98 +62,56 @@ module tps_factor_scale #(
     end
   end
 
-  // operand select, real part then imaginary part. the operand is kept in
-  // 6-bit quarters, the top one signed
+  // operand select, real part then imaginary part
   logic               operand_valid;
   logic               operand_imag;
   logic               next_imag;
   logic               select_imag;
-  logic [5:0]         operand_quarters [4];
-  logic [16:0]        mantissas [4];
+  logic signed [23:0] operands [2];
+  logic [16:0]        mantissas [2];
 
   // select_imag is next_imag held in a register of its own, so the operand
   // register has a single mux in front of it
   assign next_imag = operand_valid && !operand_imag;
 
-  always_ff @(posedge clk) begin
-    for (int quarter = 0; quarter < 4; quarter++) begin
-      operand_quarters[quarter] <= select_imag ? scaled_imag[quarter*6 +: 6] : scaled_real[quarter*6 +: 6];
-    end
-  end
-
-  // one mantissa copy for each quarter, kept apart in synthesis
-  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_mantissa
-    logic [16:0] copy;
+  // one operand and one mantissa copy for each half product, kept apart in
+  // synthesis
+  for (genvar half = 0; half < 2; half++) begin : g_operand
+    logic signed [23:0] operand;
+    logic [16:0]        mantissa;
 
     (* keep *) always_ff @(posedge clk) begin
-      copy <= scaled_mantissa;
+      operand <= select_imag ? scaled_imag : scaled_real;
+      mantissa <= scaled_mantissa;
     end
 
-    assign mantissas[quarter] = copy;
+    assign operands[half] = operand;
+    assign mantissas[half] = mantissa;
   end
 
-  // products of each quarter with the low nine and high eight bits of the
-  // mantissa
-  function automatic logic signed [16:0] piece(input logic [5:0] quarter, input logic top, input logic [8:0] half);
-    logic signed [6:0] a;
-    logic signed [9:0] b;
-    a = top ? 7'(signed'(quarter)) : signed'({1'b0, quarter});
-    b = signed'({1'b0, half});
-    return 17'(a * b);
-  endfunction
-
+  // products with the low nine and the high eight bits of the mantissa
   logic               piece_valid;
   logic               piece_imag;
-  logic signed [16:0] pieces [4][2];
+  logic signed [32:0] piece_low;
+  logic signed [31:0] piece_high;
 
   always_ff @(posedge clk) begin
-    for (int quarter = 0; quarter < 4; quarter++) begin
-      for (int half = 0; half < 2; half++) begin
-        pieces[quarter][half] <= piece(operand_quarters[quarter], quarter == 3, half == 1 ? {1'b0, mantissas[quarter][16:9]} : mantissas[quarter][8:0]);
-      end
-    end
+    piece_low <= operands[0] * signed'({1'b0, mantissas[0][8:0]});
+    piece_high <= operands[1] * signed'({1'b0, mantissas[1][16:9]});
   end
 
-  // quarter times mantissa
-  logic               row_valid;
-  logic               row_imag;
-  logic signed [23:0] rows [4];
-
-  always_ff @(posedge clk) begin
-    for (int quarter = 0; quarter < 4; quarter++) begin
-      rows[quarter] <= (24'(pieces[quarter][1]) <<< 9) + 24'(pieces[quarter][0]);
-    end
-  end
-
-  // partial products of the operand halves
-  logic               partial_valid;
-  logic               partial_imag;
-  logic signed [28:0] partial_high;
-  logic [28:0]        partial_low;
-
-  always_ff @(posedge clk) begin
-    partial_high <= (29'(rows[3]) <<< 6) + 29'(rows[2]);
-    partial_low <= (29'(rows[1]) << 6) + 29'(rows[0]);
-  end
-
-  // the product is high * 2^12 + low. rounded to Q1.15 it is the high
-  // bits of high plus the carry of the rest with half an output step added,
-  // so no adder spans the whole product
+  // sum, rounded to Q1.15
   logic               sum_valid;
   logic               sum_imag;
-  logic signed [16:0] sum_high;
-  logic [6:0]         sum_carry;
-
-  always_ff @(posedge clk) begin
-    sum_high <= partial_high[28:12];
-    sum_carry <= 7'((18'(partial_low[28:12]) + 18'(partial_high[11:0]) + 18'd2048) >> 12);
-  end
-
-  // round to Q1.15
+  logic signed [40:0] sum;
   logic signed [16:0] rounded;
   logic signed [15:0] saturated;
 
-  assign rounded = sum_high + signed'({10'd0, sum_carry});
+  always_ff @(posedge clk) begin
+    sum <= (41'(piece_high) <<< 9) + 41'(piece_low) + 41'sd8388608;
+  end
+
+  assign rounded = sum[40:24];
 
   always_comb begin
     if (rounded > FACTOR_LIMIT) begin
@@ -186,16 +144,12 @@ module tps_factor_scale #(
   // tags follow the entry
   logic [TAG_BITS-1:0] operand_tag;
   logic [TAG_BITS-1:0] piece_tag;
-  logic [TAG_BITS-1:0] row_tag;
-  logic [TAG_BITS-1:0] partial_tag;
   logic [TAG_BITS-1:0] sum_tag;
   logic [TAG_BITS-1:0] part_tag;
   logic [TAG_BITS-1:0] halves_tag;
   logic [TAG_BITS-1:0] square_tag;
   logic [29:0]         operand_diagonal;
   logic [29:0]         piece_diagonal;
-  logic [29:0]         row_diagonal;
-  logic [29:0]         partial_diagonal;
   logic [29:0]         sum_diagonal;
   logic [29:0]         part_diagonal;
   logic [29:0]         halves_diagonal;
@@ -204,17 +158,13 @@ module tps_factor_scale #(
   always_ff @(posedge clk) begin
     operand_tag <= scaled_tag;
     piece_tag <= operand_tag;
-    row_tag <= piece_tag;
-    partial_tag <= row_tag;
-    sum_tag <= partial_tag;
+    sum_tag <= piece_tag;
     part_tag <= sum_tag;
     halves_tag <= part_tag;
     square_tag <= halves_tag;
     operand_diagonal <= scaled_diagonal;
     piece_diagonal <= operand_diagonal;
-    row_diagonal <= piece_diagonal;
-    partial_diagonal <= row_diagonal;
-    sum_diagonal <= partial_diagonal;
+    sum_diagonal <= piece_diagonal;
     part_diagonal <= sum_diagonal;
     halves_diagonal <= part_diagonal;
     diagonal_at_square <= halves_diagonal;
@@ -284,10 +234,6 @@ module tps_factor_scale #(
       select_imag <= 1'b0;
       piece_valid <= 1'b0;
       piece_imag <= 1'b0;
-      row_valid <= 1'b0;
-      row_imag <= 1'b0;
-      partial_valid <= 1'b0;
-      partial_imag <= 1'b0;
       sum_valid <= 1'b0;
       sum_imag <= 1'b0;
       part_valid <= 1'b0;
@@ -306,12 +252,8 @@ module tps_factor_scale #(
       select_imag <= (scaled_valid || next_imag) && !next_imag;
       piece_valid <= operand_valid;
       piece_imag <= operand_imag;
-      row_valid <= piece_valid;
-      row_imag <= piece_imag;
-      partial_valid <= row_valid;
-      partial_imag <= row_imag;
-      sum_valid <= partial_valid;
-      sum_imag <= partial_imag;
+      sum_valid <= piece_valid;
+      sum_imag <= piece_imag;
       part_valid <= sum_valid;
       part_imag <= sum_imag;
       halves_valid <= part_valid;

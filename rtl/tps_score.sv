@@ -28,7 +28,7 @@ module tps_score (
   localparam logic [5:0] STEP_FIRST = 6'd10;
   localparam logic [5:0] STEP_LAST = 6'd53;
   localparam logic [5:0] FRONT_DONE = 6'd59;
-  localparam logic [3:0] TAIL_DONE = 4'd11;
+  localparam logic [3:0] TAIL_DONE = 4'd9;
 
   // codebook, entries {nonzero, phase} with phase k meaning j^k, port 0 lowest
   function automatic logic [11:0] rank1_vector(input logic [4:0] index);
@@ -185,44 +185,27 @@ module tps_score (
 
   logic [3:0]   next_index;
   logic signed [43:0] wide [16];
+  logic         wide_empty;
   logic [383:0] normalized;
 
   logic               reading;
+  logic               reading_next;
+  logic               read_raw_next;
+  logic [14:0]        shift_raw;
+  logic [15:0]        shift_wide;
   logic [3:0]         read_index;
-  logic               read_valid;
-  logic               read_accumulate;
-  logic [3:0]         read_entry;
-  logic signed [43:0] read_wide;
-  logic signed [43:0] read_raw;
+  logic               read_raw;
+  logic               read_wide;
+  logic               add_wide;
   logic signed [43:0] source;
-  logic signed [43:0] source_shifted;
-  logic [22:0]        wide_low;
-  logic [21:0]        wide_high_first;
-  logic [21:0]        wide_high_second;
-  logic [15:0]        wide_select;
+  logic signed [36:0] source_shifted;
+  logic signed [31:0] scaled;
   logic signed [43:0] wide_sum;
-  logic [15:0]        wide_enable;
-  logic               wide_clear;
-  logic               n1_valid;
-  logic [3:0]         n1_index;
-  logic signed [31:0] n1_scaled;
-  logic               n2_valid;
-  logic [3:0]         n2_index;
-  logic signed [22:0] n2_slice [8];
-  logic               n3_valid;
-  logic [3:0]         n3_index;
-  logic signed [31:0] n3_high_high;
-  logic signed [31:0] n3_high_low;
-  logic signed [31:0] n3_low_high;
-  logic signed [31:0] n3_low_low;
-  logic               n4_valid;
-  logic [3:0]         n4_index;
-  logic signed [43:0] n4_high;
-  logic signed [43:0] n4_low;
+  logic [1:0]         written_valid;
+  logic [3:0]         written_entry [2];
   logic [15:0]        normalize_enable;
-  logic signed [57:0] n5_product;
-  logic signed [33:0] n5_shifted;
-  logic [23:0]        n5_clamped;
+  logic signed [33:0] normalize_shifted;
+  logic [23:0]        clamped;
 
   logic [5:0]   step;
   logic [9:0]   columns;
@@ -245,13 +228,14 @@ module tps_score (
   logic signed [28:0] operand_b;
   logic signed [28:0] operand_re;
   logic signed [28:0] operand_im;
-  logic [9:0]         rank2_valid;
-  logic [4:0]         rank2_tpmi [10];
-  logic signed [57:0] product_ab;
-  logic signed [57:0] product_re;
+  logic [7:0]         rank2_valid;
+  logic [4:0]         rank2_tpmi [8];
+  logic signed [31:0] pair_first;
+  logic signed [28:0] pair_second;
+  logic signed [57:0] product_pair;
   logic signed [57:0] product_im;
-  logic signed [57:0] product_ab_delayed;
-  logic signed [57:0] squares;
+  logic signed [57:0] product_delayed;
+  logic signed [57:0] difference;
   logic signed [57:0] determinant;
   logic signed [57:0] candidate_value;
   logic               candidate_wins;
@@ -278,6 +262,7 @@ module tps_score (
   logic [3:0]         empty_limit;
   logic [3:0]         tail_limit;
   logic               output_free;
+  logic               abort_sent;
 
   // job slots: one waiting behind the one being scored
   assign job_ready = !next_valid && !(reading && current_kind == JOB_SUBBAND);
@@ -303,11 +288,6 @@ module tps_score (
       next_floored <= job_floored;
       next_identity <= job_identity;
     end
-    if (job_valid && job_ready && job_kind == JOB_SUBBAND) begin
-      for (int n = 0; n < 16; n++) begin
-        raw[n] <= job_gram[40*n +: 40];
-      end
-    end
     if (begin_job) begin
       current_kind <= next_kind;
       current_subband <= next_subband;
@@ -326,131 +306,136 @@ module tps_score (
     end
   end
 
-  // Entry reads run on their own counter, high during the first 16 cycles
-  // of a job, so that the read multiplexers do not load t.
-  always_ff @(posedge clk) begin
+  // entry reads, 16 cycles from the start of a job
+  always_comb begin
     if (rst) begin
-      reading <= 1'b0;
+      reading_next = 1'b0;
     end else if (begin_job) begin
-      reading <= next_kind != JOB_ABORT;
+      reading_next = next_kind != JOB_ABORT;
     end else if (read_index == 4'd15) begin
-      reading <= 1'b0;
+      reading_next = 1'b0;
+    end else begin
+      reading_next = reading;
     end
+    read_raw_next = begin_job ? next_kind == JOB_SUBBAND : read_raw;
+  end
+
+  always_ff @(posedge clk) begin
+    reading <= reading_next;
     if (rst || begin_job) begin
       read_index <= 4'd0;
     end else if (reading) begin
       read_index <= read_index + 4'd1;
     end
+    if (begin_job) begin
+      read_raw <= next_kind == JOB_SUBBAND;
+      read_wide <= next_kind == JOB_END && !wide_empty;
+      add_wide <= !wide_empty;
+    end
   end
 
-  // entry read
+  // Each entry of the two banks has its own copy of the shift enable, to
+  // keep the enables off one net of over a thousand loads.
+  for (genvar n = 0; n < 15; n++) begin : g_shift_raw
+    (* keep *) always_ff @(posedge clk) begin
+      shift_raw[n] <= reading_next && read_raw_next;
+    end
+  end
+
+  for (genvar n = 0; n < 16; n++) begin : g_shift_wide
+    (* keep *) always_ff @(posedge clk) begin
+      shift_wide[n] <= reading_next;
+    end
+  end
+
+  // The gram sums shift down one entry a read, so that entry 0 is always
+  // the one read. Sums of a subband job are loaded only when they are free.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      read_valid <= 1'b0;
+    if (job_valid && job_ready && job_kind == JOB_SUBBAND) begin
+      for (int n = 0; n < 16; n++) begin
+        raw[n] <= job_gram[40*n +: 40];
+      end
     end else begin
-      read_valid <= reading;
-    end
-    read_accumulate <= reading && current_kind == JOB_SUBBAND;
-    read_entry <= read_index;
-    read_wide <= wide[read_index];
-    read_raw <= 44'(raw[read_index]);
-  end
-
-  // wideband sums in two halves, written through registered one-hot enables
-  always_ff @(posedge clk) begin
-    wide_low <= 23'(read_wide[21:0]) + 23'(read_raw[21:0]);
-    wide_high_first <= read_wide[43:22];
-    wide_high_second <= read_raw[43:22];
-    for (int n = 0; n < 16; n++) begin
-      wide_select[n] <= read_accumulate && read_entry == 4'(n);
-    end
-
-    wide_sum <= {wide_high_first + wide_high_second + 22'(wide_low[22]), wide_low[21:0]};
-    wide_enable <= wide_select;
-  end
-
-  // The sums are cleared once the wideband job has read them or an abort
-  // is sent. The clear is registered and still lands before the next job
-  // reads its first entry.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      wide_clear <= 1'b0;
-    end else begin
-      wide_clear <= (handover && current_kind == JOB_END) || (output_free && !tail_valid && current_valid && current_kind == JOB_ABORT);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int n = 0; n < 16; n++) begin
-      if (rst || wide_clear) begin
-        wide[n] <= '0;
-      end else if (wide_enable[n]) begin
-        wide[n] <= wide_sum;
+      for (int n = 0; n < 15; n++) begin
+        if (shift_raw[n]) begin
+          raw[n] <= raw[n + 1];
+        end
       end
     end
   end
 
-  // normalization, one entry a cycle
-  assign source = current_kind == JOB_END ? read_wide : read_raw;
-  assign source_shifted = source >>> 7;
+  // wideband sums, rotated once a job
+  assign wide_sum = (add_wide ? wide[0] : 44'sd0) + 44'(raw[0]);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      n1_valid <= 1'b0;
-      n2_valid <= 1'b0;
-      n3_valid <= 1'b0;
-      n4_valid <= 1'b0;
-    end else begin
-      n1_valid <= read_valid;
-      n2_valid <= n1_valid;
-      n3_valid <= n2_valid;
-      n4_valid <= n3_valid;
+    for (int n = 0; n < 15; n++) begin
+      if (shift_wide[n]) begin
+        wide[n] <= wide[n + 1];
+      end
     end
-    n1_index <= read_entry;
-    if (source_shifted > 44'sd2147483647) begin
-      n1_scaled <= 32'sd2147483647;
-    end else if (source_shifted < -44'sd2147483647) begin
-      n1_scaled <= -32'sd2147483647;
-    end else begin
-      n1_scaled <= source_shifted[31:0];
-    end
-
-    n2_index <= n1_index;
-    // byte slices of the scaled entry against the two halves of the reciprocal
-    n2_slice[0] <= $signed(n1_scaled[31:24]) * $signed({1'b0, current_recip[24:13]});
-    n2_slice[1] <= $signed({1'b0, n1_scaled[23:16]}) * $signed({1'b0, current_recip[24:13]});
-    n2_slice[2] <= $signed(n1_scaled[31:24]) * $signed({1'b0, current_recip[12:0]});
-    n2_slice[3] <= $signed({1'b0, n1_scaled[23:16]}) * $signed({1'b0, current_recip[12:0]});
-    n2_slice[4] <= $signed({1'b0, n1_scaled[15:8]}) * $signed({1'b0, current_recip[24:13]});
-    n2_slice[5] <= $signed({1'b0, n1_scaled[7:0]}) * $signed({1'b0, current_recip[24:13]});
-    n2_slice[6] <= $signed({1'b0, n1_scaled[15:8]}) * $signed({1'b0, current_recip[12:0]});
-    n2_slice[7] <= $signed({1'b0, n1_scaled[7:0]}) * $signed({1'b0, current_recip[12:0]});
-
-    n3_index <= n2_index;
-    n3_high_high <= (32'(n2_slice[0]) <<< 8) + 32'(n2_slice[1]);
-    n3_high_low <= (32'(n2_slice[2]) <<< 8) + 32'(n2_slice[3]);
-    n3_low_high <= (32'(n2_slice[4]) <<< 8) + 32'(n2_slice[5]);
-    n3_low_low <= (32'(n2_slice[6]) <<< 8) + 32'(n2_slice[7]);
-
-    n4_index <= n3_index;
-    n4_high <= (44'(n3_high_high) <<< 13) + 44'(n3_high_low);
-    n4_low <= (44'(n3_low_high) <<< 13) + 44'(n3_low_low);
-
-    n5_product <= (58'(n4_high) <<< 16) + 58'(n4_low);
-    for (int n = 0; n < 16; n++) begin
-      normalize_enable[n] <= n4_valid && n4_index == 4'(n);
+    if (shift_wide[15]) begin
+      wide[15] <= wide_sum;
     end
   end
 
-  assign n5_shifted = 34'(n5_product >>> 24);
+  // The sums count as cleared after the wideband job has read them or an
+  // abort is sent, and the next subband job writes its own sums over them.
+  assign abort_sent = output_free && !tail_valid && current_valid && current_kind == JOB_ABORT;
+
+  always_ff @(posedge clk) begin
+    if (rst || abort_sent) begin
+      wide_empty <= 1'b1;
+    end else if (reading && read_index == 4'd15) begin
+      wide_empty <= current_kind == JOB_END;
+    end
+  end
+
+  // normalization source
+  always_comb begin
+    if (read_raw) begin
+      source = 44'(raw[0]);
+    end else if (read_wide) begin
+      source = wide[0];
+    end else begin
+      source = '0;
+    end
+  end
+
+  assign source_shifted = 37'(source >>> 7);
 
   always_comb begin
-    if (n5_shifted > 34'sd8388607) begin
-      n5_clamped = 24'sd8388607;
-    end else if (n5_shifted < -34'sd8388607) begin
-      n5_clamped = -24'sd8388607;
+    if (source_shifted > 37'sd2147483647) begin
+      scaled = 32'sd2147483647;
+    end else if (source_shifted < -37'sd2147483647) begin
+      scaled = -32'sd2147483647;
     end else begin
-      n5_clamped = n5_shifted[23:0];
+      scaled = source_shifted[31:0];
+    end
+  end
+
+  // normalized entries written three cycles after their read
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      written_valid <= 2'd0;
+    end else begin
+      written_valid <= {written_valid[0], reading};
+    end
+    written_entry[0] <= read_index;
+    written_entry[1] <= written_entry[0];
+    for (int n = 0; n < 16; n++) begin
+      normalize_enable[n] <= written_valid[1] && written_entry[1] == 4'(n);
+    end
+  end
+
+  assign normalize_shifted = 34'(product_pair >>> 24);
+
+  always_comb begin
+    if (normalize_shifted > 34'sd8388607) begin
+      clamped = 24'sd8388607;
+    end else if (normalize_shifted < -34'sd8388607) begin
+      clamped = -24'sd8388607;
+    end else begin
+      clamped = normalize_shifted[23:0];
     end
   end
 
@@ -459,7 +444,7 @@ module tps_score (
   always_ff @(posedge clk) begin
     for (int n = 0; n < 16; n++) begin
       if (normalize_enable[n]) begin
-        normalized[24*n +: 24] <= n5_clamped;
+        normalized[24*n +: 24] <= clamped;
       end
     end
   end
@@ -467,8 +452,8 @@ module tps_score (
   // Candidate steps: step 2i evaluates the first column of rank 2 precoder
   // i, step 2i + 1 its second column. Each column is a rank 1 vector, so
   // every rank 1 score is seen on the way. Step s reads gram entries up to
-  // 4 + s, which are normalized by cycle 11 + s.
-  assign step = 6'(t - STEP_FIRST);
+  // 4 + s, which are normalized by cycle 8 + s.
+  assign step = t - STEP_FIRST;
   assign columns = rank2_columns(step[5:1]);
   assign first_vector = rank1_vector(columns[9:5]);
   assign second_vector = rank1_vector(columns[4:0]);
@@ -534,74 +519,94 @@ module tps_score (
 
   // rank 2: (1 + a11)(1 + a22) - |a12|^2 with the 1/2 scale doubling
   // precoders 0 to 13
+  always_comb begin
+    if (meta_tpmi[4] < 5'd14) begin
+      operand_a = 29'sd2048 + (29'(hold_quadratic) <<< 1);
+      operand_b = 29'sd2048 + (29'(quadratic_value) <<< 1);
+    end else begin
+      operand_a = 29'sd2048 + 29'(hold_quadratic);
+      operand_b = 29'sd2048 + 29'(quadratic_value);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (meta_valid[4] && meta_odd[4]) begin
       if (meta_tpmi[4] < 5'd14) begin
-        operand_a <= 29'sd2048 + (29'(hold_quadratic) <<< 1);
-        operand_b <= 29'sd2048 + (29'(quadratic_value) <<< 1);
         operand_re <= 29'(hold_cross) <<< 1;
         operand_im <= 29'(cross_value) <<< 1;
       end else begin
-        operand_a <= 29'sd2048 + 29'(hold_quadratic);
-        operand_b <= 29'sd2048 + 29'(quadratic_value);
         operand_re <= 29'(hold_cross);
         operand_im <= 29'(cross_value);
       end
     end
   end
 
+  // The pair unit takes a whole product a cycle: the entries while they
+  // are read, then a11 a22 and the real part squared for each precoder. The
+  // imaginary part is squared over two cycles on its own unit.
+  always_ff @(posedge clk) begin
+    if (reading) begin
+      pair_first <= scaled;
+      pair_second <= 29'(current_recip);
+    end else if (meta_valid[4] && meta_odd[4]) begin
+      pair_first <= 32'(operand_a);
+      pair_second <= operand_b;
+    end else begin
+      pair_first <= 32'(operand_re);
+      pair_second <= operand_re;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      rank2_valid <= 10'd0;
+      rank2_valid <= 8'd0;
     end else begin
-      rank2_valid <= {rank2_valid[8:0], meta_valid[4] && meta_odd[4]};
+      rank2_valid <= {rank2_valid[6:0], meta_valid[4] && meta_odd[4]};
     end
     rank2_tpmi[0] <= meta_tpmi[4];
-    for (int s = 1; s < 10; s++) begin
+    for (int s = 1; s < 8; s++) begin
       rank2_tpmi[s] <= rank2_tpmi[s - 1];
     end
   end
 
-  // Operands are held for two cycles, the lower half of the second operand
-  // is multiplied in the first and the upper half in the second.
-  tps_score_product u_product_ab (
+  tps_score_product #(
+    .HALVES(1)
+  ) u_product_pair (
     .clk    (clk),
-    .first  (operand_a),
-    .second (operand_b),
-    .upper  (rank2_valid[1]),
-    .product(product_ab)
+    .first  (pair_first),
+    .second (pair_second),
+    .upper  (1'b0),
+    .product(product_pair)
   );
 
-  tps_score_product u_product_re (
+  tps_score_product #(
+    .HALVES(2)
+  ) u_product_im (
     .clk    (clk),
-    .first  (operand_re),
-    .second (operand_re),
-    .upper  (rank2_valid[1]),
-    .product(product_re)
-  );
-
-  tps_score_product u_product_im (
-    .clk    (clk),
-    .first  (operand_im),
+    .first  (32'(operand_im)),
     .second (operand_im),
     .upper  (rank2_valid[1]),
     .product(product_im)
   );
 
+  // a11 a22 comes out two cycles after its operands, the real square one
+  // cycle later and the imaginary square two cycles after that
   always_ff @(posedge clk) begin
-    product_ab_delayed <= product_ab;
-    squares <= product_re + product_im;
-    determinant <= product_ab_delayed - squares;
+    product_delayed <= product_pair;
+    if (rank2_valid[3]) begin
+      difference <= product_delayed - product_pair;
+    end
+    determinant <= difference - product_im;
   end
 
   // Compare and update take a cycle each. Candidates arrive every other
   // cycle, so the compare always sees the previous update.
   always_ff @(posedge clk) begin
     candidate_value <= determinant;
-    candidate_wins <= rank2_tpmi[8] == 5'd0 || determinant > best2_value;
-    if (rank2_valid[9] && candidate_wins) begin
+    candidate_wins <= rank2_tpmi[6] == 5'd0 || determinant > best2_value;
+    if (rank2_valid[7] && candidate_wins) begin
       best2_value <= candidate_value;
-      best2_tpmi <= rank2_tpmi[9];
+      best2_tpmi <= rank2_tpmi[7];
     end
   end
 
@@ -704,7 +709,7 @@ module tps_score (
           result_valid <= 1'b1;
           result_word <= {2'b01, next_index, 1'b1, 57'd0};
           next_index <= next_index + 4'd1;
-        end else if (!tail_valid && current_valid && current_kind == JOB_ABORT) begin
+        end else if (abort_sent) begin
           result_valid <= 1'b1;
           result_abort <= 1'b1;
           result_word <= 64'd0;
@@ -719,20 +724,20 @@ module tps_score (
 
   // checks
   always @(posedge clk) begin
-    if (!rst && rank2_valid[8]) begin
-      candidate_spacing: assert (!rank2_valid[9])
+    if (!rst && rank2_valid[6]) begin
+      candidate_spacing: assert (!rank2_valid[7])
         else $error("score: rank 2 candidates one cycle apart, the compare misses an update");
     end
-    if (!rst && wide_clear) begin
-      clear_alone: assert (wide_enable == 16'd0)
-        else $error("score: wideband clear meets a sum write");
+    if (!rst && reading) begin
+      pair_shared: assert (!(meta_valid[4] && meta_odd[4]) && !rank2_valid[0])
+        else $error("score: an entry normalization meets a rank 2 product in the pair unit");
     end
     if (!rst && handover) begin
       rank1_settled: assert (!meta_valid[0] && !meta_valid[1] && !meta_valid[2] && !meta_valid[3] && !meta_valid[4])
         else $error("score: job handed to the tail with a rank 1 score in flight");
     end
     if (!rst && tail_valid && tail_time == TAIL_DONE - 4'd2) begin
-      rank2_settled: assert (rank2_valid == 10'd0)
+      rank2_settled: assert (rank2_valid == 8'd0)
         else $error("score: final compare taken with a determinant in flight");
     end
   end

@@ -7,18 +7,18 @@ Synthesis of design.json's files at LANES=4, hierarchy kept, mapped to the ASAP7
 | unit | planned cells | synthesized cells | ratio |
 |---|---:|---:|---:|
 | ingress and registers | 3,000 | 6,530 | 2.18 |
-| lanes | 14,000 | 30,075 | 2.15 |
-| factorizer | 8,000 | 41,372 | 5.17 |
-| whitening and Gram | 14,000 | 77,994 | 5.57 |
-| scoring | 4,000 | 39,889 | 9.97 |
-| report formatter | 1,500 | 14,702 | 9.80 |
+| lanes | 14,000 | 30,243 | 2.16 |
+| factorizer | 8,000 | 33,245 | 4.16 |
+| whitening and Gram | 14,000 | 61,027 | 4.36 |
+| scoring | 4,000 | 27,552 | 6.89 |
+| report formatter | 1,500 | 10,363 | 6.91 |
 | BIST controller and wrappers | 2,500 | 5,055 | 2.02 |
 | tree, repair and hold buffers | 6,000 | added after synthesis | |
-| synthesized total | 47,000 | 215,617 | 4.59 |
+| synthesized total | 47,000 | 174,015 | 3.70 |
 
 Macros: 15.
 
-The flat synthesis of the flow (build/flow/reports/asap7/tps/base/synth_stat.txt) has 215,516 cells, macros included.
+The flat synthesis of the flow (build/flow/reports/asap7/tps/base/synth_stat.txt) has 169,211 cells, macros included.
 
 ## By top-level instance
 
@@ -27,16 +27,16 @@ The flat synthesis of the flow (build/flow/reports/asap7/tps/base/synth_stat.txt
 | (top level) | tps | 861 |
 | g_lane[0].u_clock_gate | tps_clock_gate | 1 |
 | g_lane[0].u_closed | tps_sram_2p_128x64 | 295 |
-| g_lane[0].u_lane | tps_lane | 7,880 |
+| g_lane[0].u_lane | tps_lane | 8,040 |
 | g_lane[1].u_clock_gate | tps_clock_gate | 1 |
 | g_lane[1].u_closed | tps_sram_2p_128x64 | 295 |
 | g_lane[1].u_lane | tps_lane | 7,797 |
 | g_lane[2].u_clock_gate | tps_clock_gate | 1 |
 | g_lane[2].u_closed | tps_sram_2p_128x64 | 295 |
-| g_lane[2].u_lane | tps_lane | 7,835 |
+| g_lane[2].u_lane | tps_lane | 7,750 |
 | g_lane[3].u_clock_gate | tps_clock_gate | 1 |
 | g_lane[3].u_closed | tps_sram_2p_128x64 | 295 |
-| g_lane[3].u_lane | tps_lane | 7,743 |
+| g_lane[3].u_lane | tps_lane | 7,836 |
 | u_bist | tps_bist | 638 |
 | u_clock_gate_bist | tps_clock_gate | 1 |
 | u_clock_gate_closed | tps_clock_gate | 1 |
@@ -44,11 +44,11 @@ The flat synthesis of the flow (build/flow/reports/asap7/tps/base/synth_stat.txt
 | u_clock_gate_factor_bank | tps_clock_gate | 1 |
 | u_clock_gate_free | tps_clock_gate | 1 |
 | u_clock_gate_whiten | tps_clock_gate | 1 |
-| u_factor | tps_factor | 41,372 |
+| u_factor | tps_factor | 33,245 |
 | u_factor_bank_0 | tps_sram_1p_256x64 | 293 |
 | u_factor_bank_1 | tps_sram_1p_256x64 | 293 |
 | u_ingress | tps_ingress | 6,540 |
-| u_report | tps_report | 14,702 |
-| u_score | tps_score | 39,889 |
+| u_report | tps_report | 10,363 |
+| u_score | tps_score | 27,552 |
 | u_sync_bist | tps_sync | 4 |
-| u_whiten | tps_whiten | 78,580 |
+| u_whiten | tps_whiten | 61,613 |
