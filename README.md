@@ -10,65 +10,91 @@ wideband goes to the uplink scheduler. The block is flat in ASAP7 at
 983.04 MHz with 4 accumulation lanes and 15 SRAM macros, memory BIST and
 scan. It is not signed off.
 
-![placed layout, run place-4: flops coloured by unit, other cells grey, macros outlined](runs/place-4.png)
+![routed layout, run route-3: signal wires by layer, macros at the north and south edges](runs/route-3.png)
 
-The picture is run place-4 (commit fcc5c1a): ingress orange, lanes blue,
-factorizer green, whitening yellow, scoring red, report pink.
+The picture is the routed database of run route-3 (the place-4 design of
+commit fcc5c1a), from the flow's final report.
 
 ## Targets
 
-Bench, coverage and mutant figures come from the bench and `signoff run
---only lock,design,bench,mutants,coverage` on commit 64c9cf7. Layout figures
-come from run place-4 (runs/place-4.rst, commit fcc5c1a) unless another run
-is named. The RTL of both is the same.
+The RTL is frozen at commit 8c9aeda, with its core outline of 298.944 x
+187.920 um (die 303.264 x 192.240 um), 54% starting utilization at 1.6:1
+from run place-5. Bench, coverage and mutant figures come from `signoff run
+--only lock,design,bench,mutants,coverage` on that commit. Layout and
+sign-off figures come from run route-3 (runs/route-3.rst), which routed the
+earlier place-4 design (commit fcc5c1a, 215,516 cells) to GDS, since the
+frozen RTL has only been placed so far (run place-5, runs/place-5.rst).
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clock at SS 0.63 V 100 C, placed worst setup slack | 1.017 ns, slack of -51 ps or better after placement | -55.1 ps after placement, +0.1 ps after the flow's post-placement setup repair | place-4 |
+| clock at SS 0.63 V 100 C, setup slack | 1.017 ns | -47.7 ps setup (func, capture and bist, SS), -57.0 ps hold (shift, SS), -44.1 ps hold (FF) (open) | route-3, sign-off |
+| placed worst setup slack | -51 ps after placement | -122.8 ps after placement, -5.0 ps after the flow's setup repair | place-5 |
 | neighbor-vector interval x lanes | 36 cycles | 9 x 4 = 36 | bench, workload |
-| refresh, close accepted to factors complete | 2,400 cycles | 2,348 (worst, short UEs) | bench, shortue |
-| report latency, last column to last word | 2,000 cycles | 1,618 (worst, short UEs) | bench, shortue |
-| BIST, all 15 macros | 20,000 cycles | 4,505 start to done, March 1,280 (two-port) and 2,560 (single-port) | bench, bist |
-| placed cells | about 50,000 (estimate) | 220,721 instances; estimate corrected in the specification | place-4 |
-| synthesized cells against the locked size | 150,000 (1.5 x 100,000) | 215,516 (open) | place-4 |
-| outline | 1.6:1 at 54% starting utilization | core 325.296 x 203.040 um, 54.0% at the start and 56.9% after the tree | place-4, route-2 |
-| clock skew | 80 ps | 77.2 ps at the slow corner, 60.1 at the fast, placement parasitics; not yet on a routed database | route-2 |
-| port registers against the mean clock arrival | 40 ps | 15.6 ps (slow), 8.8 ps (fast) | route-2 |
-| SLVT share | 25% | 7.3% of cells (6.6% of cell area) after the tree and its repair | route-2 |
-| idle power against full load | 15% | open, no final netlist | |
-| static IR drop | 3% | open, no final database | |
-| scan chains | at most 16, within 10% | 16 chains of 1,745 or 1,746 flops; the shift simulation passes on place-3 and route-1 | place-4, scripts/scan_shift.sh |
-| coverage | 90% of lines and branches | 99.9% of lines and 99.9% of branches, 11 exclusions with reasons | signoff coverage |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants |
+| refresh, close accepted to factors complete | 2,400 cycles | 2,346 (worst, short UEs) | bench, shortue |
+| report latency, last column to last word | 2,000 cycles | 1,616 (worst, short UEs) | bench, shortue |
+| BIST, all 15 macros | 20,000 cycles | 4,503 start to done, March 1,280 (two-port) and 2,560 (single-port) | bench, bist |
+| synthesized cells against the locked size | 150,000 (1.5 x 100,000) | 169,211 flat, 174,015 by unit (open) | place-5 |
+| placed cells | about 50,000 (estimate) | 178,312 instances; estimate corrected in the specification | place-5 |
+| outline | 1.6:1 at 54% starting utilization | core 298.944 x 187.920 um, 54.0% (frozen) | place-5 |
+| clock skew | 80 ps | 92.4 ps slow, 67.0 ps fast, extracted (open) | route-3, scripts/check_clocks.tcl |
+| port registers against the mean clock arrival | 40 ps | within 12 ps | route-3, scripts/check_clocks.tcl |
+| SLVT share | 25% | 7.3% of cells (6.6% of area) | route-3, scripts/check_layout.tcl |
+| idle power against full load | 15% | open: the workload fails on the final netlist (scan_out, see below) | route-3, scripts/check_idle_power.sh |
+| static IR drop | 3% | open: no workload power on the final netlist | route-3, sign-off |
+| DRC and LVS | clean | DRC clean on 139 of 693 windows (stock-rule markers not judged), LVS by metal trace clean | route-3, sign-off |
+| scan chains | at most 16, within 10% | 16 chains of 1,745 or 1,746 flops; the shift simulation passes on the final database | route-3, scripts/scan_shift.sh |
+| coverage | 90% of lines and branches | 99.9% of lines and 99.9% of branches, 11 exclusions with reasons | signoff coverage, 8c9aeda |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants, 8c9aeda |
 | TPMI agreement with a float reference | | 94.4% subband, 95.5% wideband over 400 scenarios | runs/width_study.md |
 
 ## Closed and open
 
 Closed: the specification, interface and review table; the bit-exact model
 with its float reference and width study; the full RTL at full size,
-pipelined so that placed timing closes after the flow's setup repair; the
-testbench, whose nine runs pass against the model's cases, with coverage
-turned on in CI; the mutant check at 30 of 30; the four-state run; the clock
-tree with the macros on the register tree and the gates' trees balanced; the
-own checks for skew, port arrival, utilization, SLVT share, chains, idle
-power and scan shift; global routing of the pipelined design with no
-overflow (run route-2); the early sign-off
-run on the placed database; the sign-off configuration with the locked
-limits.
+pipelined and then reduced in area without changing a result, and frozen
+at commit 8c9aeda with its outline; the testbench, whose nine runs pass
+against the model's cases, with coverage and mutants in CI; the four-state
+run; the clock tree with the macros on the register tree, the gates' trees
+balanced and the scan chains stitched again in leaf order after the tree;
+the own checks for skew, port arrival, utilization, SLVT share, chains, idle
+power and scan shift; the first pass through detailed routing, GDS and the
+whole sign-off run (run route-3), with every miss in signoff/pending.
 
-Open: detailed routing, and with it the GDS, the final database and netlist
-and the whole sign-off run. The router ran out of the machine's 47 GB in its
-first pass at 8 and at 4 threads on the 250,000-instance flat block (run
-route-1), so the cell count, four times the plan's estimate and over the
-locked size, now blocks the layout as well. Placed timing misses the -51 ps
-bar by 4 ps before the flow's setup repair (two endpoints in one
-square-root core). After the clock tree (run route-2) setup is met to 2 ps
-but hold misses by 59 ps on scan-in pins after 21,082 hold buffers, since the
-chains are stitched before the tree. The RTL is not
-frozen, since routing the block calls for fewer cells or partitions, which
-are RTL changes; the outline above is the current one and is not frozen.
-Every known miss is listed in signoff/pending with its figure. The block is
-flat, so there is no hierarchy to time flat.
+Open:
+
+- The frozen RTL has only been placed (run place-5): -122.8 ps before the
+  flow's setup repair and -5.0 ps after it, against the -51 ps bar before
+  repair. Its clock tree, routing and sign-off come next.
+- On the final netlist each scan chain ends on a functional flop, so
+  `scan_out` follows functional data with `scan_en` and `test_mode` low,
+  which the interface forbids. Every bench run fails on that netlist (the
+  synthesized one passes), and with it power, static IR drop and the idle
+  power check cannot run. The fix is a `test_mode` gate at each chain end in
+  the stitching scripts.
+- The rtl check leaves 1,194 RTL registers without a netlist partner
+  (merged or renamed by synthesis) and reads 10,948 register next states as
+  different; the final netlist is proved equal to the synthesized one. Not
+  yet traced.
+- Synthesized cells (169,211) are over the locked 150,000.
+- Register skew reads 92.4 ps at the slow corner on the routed database,
+  against 80 ps.
+- Route-3 misses setup by 47.7 ps and hold by 57.0 ps, with no repair after
+  global routing and no ECO.
+- Detailed routing peaked at 47.6 GB, so it needs swap space on this
+  machine.
+- The whole sign-off run of route-3 had not finished its routing, parasitics,
+  clocks, sdc, constrained, exceptions, goals and record checks when this
+  was written, so those results and runs/signoff.csv are missing.
+- The hand-off views target has not run.
+- Weaknesses: the refresh figure has moved by a few cycles with unrelated
+  edits (not traced); register copies are kept apart by `(* keep *)` or
+  inversion; `scripts/check_clocks.tcl` uses the sign-off command's
+  clock-arrival procedures, which are not a documented interface; the BIST
+  failure path is never exercised by a run; the whitening unit bench's
+  Icarus runs take about 8 minutes each since the Gram's carry-save tree is
+  written as loops over a wide vector.
+
+The block is flat, so there is no hierarchy to time flat.
 
 ## Repository
 
@@ -91,6 +117,9 @@ The project needs the `signoff` command on the machine, which is the
 project's sign-off, together with OpenROAD-flow-scripts and its ASAP7
 platform, Yosys with read_slang, Verilator, Icarus Verilog, OpenROAD and
 KLayout. Python 3 with numpy and pytest runs the model and its tests.
+Detailed routing of the place-4 design peaked at 47.6 GB, so `make signoff`
+on a machine with 47 GB of memory needs swap space beside it (run route-3
+used 56 GB of swap).
 
 ## Use
 

@@ -14,3 +14,5 @@ parasitics). Records of the runs are beside this file.
 | route-1 | 8c90e83 (place-3) | global routing; detailed routing out of memory | -519.4 (global routing, setup not repaired) | | -94.5 after 20,277 hold buffers | 0 (global routing) | not routed | 250,134 cells | | route-1.rst |
 | route-2 | fcc5c1a (place-4) | global routing | -1.7 after the tree and its repair; -77.2 at global routing, not repaired | | -58.7 after 21,082 hold buffers (scan-in pins) | 0 (global routing) | not routed | 235,422 cells | 37,605 (56.9%) | route-2.rst |
 
+| route-3 | fcc5c1a (route-2), flow of b5d3d76 | GDS and the whole sign-off run | -47.7 (sign-off, extracted, SS) | -3.12 (final report) | -57.0 (sign-off, shift, SS) | 0 (global routing) | 0 after 5 passes of detailed routing | 244,398 cells | 37,867 (57.3%) | route-3.rst |
+| place-5 | 8c9aeda (frozen RTL) | post-placement setup repair | -122.8 before, -5.0 after the flow's repair | -37.2 before | not run | | not routed | 178,312 | 30,330 (54.8%) | place-5.rst |
