@@ -6,12 +6,12 @@ export TMPDIR ?= /tmp
 PYTHON ?= python3
 SIGNOFF_THREADS ?= 8
 
-.PHONY: test ci model-test unit-test fourstate function cases ci-flow signoff views
+.PHONY: test ci model-test unit-test powerup fourstate function cases ci-flow signoff views
 
 # every check that CI runs
 test: ci
 
-ci: model-test unit-test fourstate function ci-flow
+ci: model-test unit-test powerup fourstate function ci-flow
 	@echo "ci: checks done"
 
 model-test:
@@ -24,6 +24,10 @@ unit-test:
 	for script in tests/unit/*/run.sh; do
 	  bash "$$script"
 	done
+
+# the top-level bench from random power-up states, whose figures must equal those from zeros
+powerup:
+	bash tests/powerup/run.sh
 
 fourstate:
 	bash scripts/fourstate.sh
@@ -42,7 +46,7 @@ ci-flow: flow-place
 
 # the level from a clean checkout to GDS, then sign-off and the own layout checks; outside CI
 signoff: flow-place flow-finish views
-	signoff run signoff/tps.toml -j $(SIGNOFF_THREADS) --out build/signoff/tps || true
+	signoff run signoff/tps.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/tps || true
 	bash scripts/own_check.sh check_clocks $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clocks.tcl \
 	  RUN_LOG_NAME_STEM=check_clocks TPS_DB=$(TPS_RESULTS)/6_final.odb
 	TPS_DB=$(TPS_RESULTS)/6_final.odb bash scripts/own_check.sh check_layout \
@@ -64,5 +68,6 @@ views:
 	cp $(TPS_RESULTS)/tps.lef $(TPS_RESULTS)/6_final.gds $(TPS_RESULTS)/6_final.v $(TPS_RESULTS)/6_final.spef $(VIEWS)/
 	mkdir -p $(VIEWS)/constraints
 	cp constraints/*.sdc $(VIEWS)/constraints/
+	bash scripts/check_views.sh $(VIEWS)
 
 include flow/flow.mk

@@ -175,4 +175,55 @@ Second review
      - UE starts below 4 PRBs are rejected, scoring keeps one Gram waiting,
        and both budgets count factor loads and scoring.
      - Bench run ``shortue`` with a FIFO of 4-PRB UEs ahead of a close.
-     - bench run ``shortue`` passes (refresh 2,321, report 1,606 cycles)
+     - bench run ``shortue`` passes (refresh 2,346, report 1,616 cycles at
+       commit 8c9aeda)
+
+Found in implementation
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - I1
+     - Each scan chain ended on a functional flop, so ``scan_out`` followed
+       functional data with ``scan_en`` and ``test_mode`` low, and every bench
+       run failed on the final netlist of run route-3.
+     - high
+     - The stitch after the tree ends each chain in an AND gate with
+       ``test_mode``.
+     - Gate-level bench in sign-off; the scan trace requires exactly one
+       gate fed from ``test_mode`` at each chain end.
+     - scan shift passes through the gates on route-2's tree; gate-level
+       run of route-4 pending
+   * - I2
+     - The BIST failure path was never exercised, so a compare or sampling
+       fault would go unseen.
+     - medium
+     - None needed in the RTL.
+     - Fault bench: coupling fault in a two-port macro, stuck-at in a
+       single-port macro, an upset seen only by the last read.
+     - passes; sampling one cycle early fails it
+   * - I3
+     - The units' reset registers are undefined for two edges after power-up,
+       so the design's assertions fired on random state in 10 of 20 seeds.
+     - low
+     - The bench holds assertions off for its reset cycles.
+     - ``tests/powerup/run.sh``, nine starts a run, figures equal to the start
+       of zeros.
+     - passes
+   * - I4
+     - The refresh figure moved by a few cycles with RTL edits that were
+       meant to keep timing.
+     - low
+     - None: each move is a pipeline-depth change in the lanes or the
+       factorizer, measured commit by commit.
+     - ``tests/powerup/run.sh`` shows the figure independent of power-up
+       state.
+     - explained in the verification document

@@ -199,6 +199,51 @@ complete factors. A bank loses its complete flag when its rewrite begins and
 gets it back, as the newest, when the refresh ends. The whitening latches the
 newest complete bank at each UE start.
 
+Memory BIST
+-----------
+
+``tps_bist`` runs March C- on every macro at once, with one test bus for the
+two-port macros and one for the single-port macros. Each word is written with
+a solid background (all 64 bits equal), and each operation takes one cycle.
+
+======= ========== ==========================
+Element Order      Operations
+======= ========== ==========================
+M0      ascending  write 0
+M1      ascending  read 0, write 1
+M2      ascending  read 1, write 0
+M3      descending read 0, write 1
+M4      descending read 1, write 0
+M5      ascending  read 0
+======= ========== ==========================
+
+A March takes 10 cycles a word, 1,280 for the 128x64 macros and 2,560 for
+the 256x64 macros (``BIST_CYCLES_2P`` and ``BIST_CYCLES_1P``). With nothing to
+drain, a run takes 2,569 cycles from the accepted start to ``done``, the
+single-port March plus 9 cycles for the request, the settling of the clock
+gates and the last compare.
+
+Each wrapper compares every read word with the expected background as it
+leaves the wrapper's read-data register. Because the background is solid, an
+AND reduction of the word checks a 1 background and an OR reduction checks a
+0 background, which together make an exact 64-bit comparison. A mismatch sets
+the macro's sticky fail bit, and the controller samples all fail bits four
+cycles after the last read, once that read has passed the compare. Responses
+are compacted only by this sticky OR over the reads of a run, which keeps
+every mismatch, so the aliasing probability is zero. A signature register
+(MISR) of degree ``n`` would alias with a probability of about ``2^-n``
+(Output Response Analysis notes, section Signature Analysis), which is why
+none is used. The faults that still escape are not aliasing cases:
+
+* A fault in a wrapper's comparator or fail register that holds it at pass
+  hides every memory fault of that macro, since a comparator is not
+  self-testing (same notes, section Comparators). The BIST does not test its
+  own logic.
+* Coupling faults between two cells of one word that act only while the two
+  cells hold different values are never sensitized, because every write is a
+  solid background.
+* The result locates the failing macro, not the word or bit.
+
 Budgets
 -------
 
@@ -273,6 +318,11 @@ short UEs then queue behind it and the refresh passes 2,400 cycles, and the
 Gram is busy in 8 of the 9 cycles of a port-3 column. Going further needs
 narrower operands or a lower column rate, which the width study and the
 throughput target rule out.
+
+The RTL was frozen at that count (commit 8c9aeda). Its flat synthesis gives
+169,211 cells (run place-5), so the planned size is corrected to about
+170,000 cells, and the specification's cell ceiling is twice that, 340,000.
+The tree, repair and hold buffers come on top of the synthesized count.
 
 Clock, reset and modes
 ----------------------

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 340000
 
 [limits]
 ir_drop_pct = 3
@@ -80,3 +80,8 @@ max = 2000
 [[goal]]
 figure = "bench_max_bist_cycles"
 max = 20000
+
+[[goal]]
+figure = "die_area_um2"
+min = 58299
+max = 58300

@@ -946,7 +946,16 @@ module tps_tb;
              test_name, command_letter.size(), expected_word.size(), period_ps, watchdog_limit);
 
     // reset from whatever state the simulator gives
+    // The units' own reset registers are undefined for the first two edges, so the design's assertions,
+    // which hold only out of reset, stay off until reset has reached every unit. Icarus starts from X and
+    // has no $assertoff.
+`ifdef VERILATOR
+    $assertoff;
+`endif
     repeat (RESET_CYCLES) next_cycle();
+`ifdef VERILATOR
+    $asserton;
+`endif
     rst_n = 1'b1;
 
     run_commands();

@@ -2,7 +2,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/unit_bist
+build=${BIST_BUILD:-$root/build/unit_bist}
 cd "$root"
 
 sources=(
@@ -48,5 +48,38 @@ iverilog -g2012 -o "$build/icarus/tps_bist_tb.vvp" -s tps_bist_tb "${sources[@]}
 vvp -n "$build/icarus/tps_bist_tb.vvp" > "$build/icarus/run.log" 2>&1 || true
 judge "$build/icarus/run.log" || status=1
 
+# fault injection on the whole block, one macro at a time
+# each case is a fault kind and the index of the macro it goes into
+fault_cases=(none coupling:8 stuck:13 upset:12)
+design=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+mkdir -p "$build/fault_verilator"
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  --x-assign unique --x-initial unique \
+  --top-module tps_bist_fault_tb -Mdir "$build/fault_verilator" \
+  $design tb/macros/*.v tests/unit/bist/tps_bist_fault_tb.sv \
+  > "$build/fault_verilator/build.log" 2>&1 || true
+
+mkdir -p "$build/fault_icarus"
+iverilog -g2012 -o "$build/fault_icarus/tps_bist_fault_tb.vvp" -s tps_bist_fault_tb \
+  $design tb/macros/*.v tests/unit/bist/tps_bist_fault_tb.sv \
+  > "$build/fault_icarus/build.log" 2>&1 || true
+
+for case in "${fault_cases[@]}"; do
+  fault=${case%%:*}
+  macro=${case#*:}
+  if [ "$fault" = "$case" ]; then
+    macro=-1
+  fi
+  name=${fault}_$macro
+  "$build/fault_verilator/Vtps_bist_fault_tb" +verilator+rand+reset+2 +verilator+seed+1 \
+    +fault=$fault +macro=$macro > "$build/fault_verilator/$name.log" 2>&1 || true
+  judge "$build/fault_verilator/$name.log" || status=1
+  vvp -n "$build/fault_icarus/tps_bist_fault_tb.vvp" +fault=$fault +macro=$macro \
+    > "$build/fault_icarus/$name.log" 2>&1 || true
+  judge "$build/fault_icarus/$name.log" || status=1
+done
+
 grep -h "^run clean" "$build/verilator/seed_1.log" "$build/icarus/run.log" || true
+grep -h "^run " "$build"/fault_verilator/*.log || true
 exit $status

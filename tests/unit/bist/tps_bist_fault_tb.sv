@@ -1,0 +1,303 @@
+`timescale 1ns/1ps
+
+module tps_bist_fault_tb;
+
+  localparam int LANES = 4;
+  localparam int MACROS = 2 * LANES + 7;
+  localparam int MACROS_TWO_PORT = 2 * LANES + 3;
+  localparam int BIST_LIMIT = 20000;
+
+  logic              clk = 1'b0;
+  logic              rst_n = 1'b0;
+  logic              bist_start = 1'b0;
+  logic              bist_done;
+  logic [MACROS-1:0] bist_fail;
+  logic              in_ready;
+  logic              out_valid;
+  logic [63:0]       out_data;
+  logic [15:0]       scan_out;
+  int                cycle = 0;
+  int                errors = 0;
+
+  always #0.5 clk = !clk;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  tps #(
+    .LANES (LANES)
+  ) u_dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_valid   (1'b0),
+    .in_data    (192'd0),
+    .in_ready   (in_ready),
+    .out_valid  (out_valid),
+    .out_data   (out_data),
+    .out_ready  (1'b1),
+    .scan_en    (1'b0),
+    .test_mode  (1'b0),
+    .scan_in    (16'd0),
+    .scan_out   (scan_out),
+    .bist_start (bist_start),
+    .bist_done  (bist_done),
+    .bist_fail  (bist_fail)
+  );
+
+  // macro index as bist_fail orders it
+  function automatic string macro_path(input int macro);
+    case (macro)
+      0: return "u_ingress.g_fifo[0].u_fifo";
+      1: return "u_ingress.g_fifo[1].u_fifo";
+      2: return "u_ingress.g_fifo[2].u_fifo";
+      3: return "g_lane[0].u_lane.u_live";
+      4: return "g_lane[1].u_lane.u_live";
+      5: return "g_lane[2].u_lane.u_live";
+      6: return "g_lane[3].u_lane.u_live";
+      7: return "g_lane[0].u_closed";
+      8: return "g_lane[1].u_closed";
+      9: return "g_lane[2].u_closed";
+      10: return "g_lane[3].u_closed";
+      11: return "u_factor_bank_0";
+      12: return "u_factor_bank_1";
+      13: return "u_whiten.u_chan_0";
+      14: return "u_whiten.u_chan_1";
+      default: return "none";
+    endcase
+  endfunction
+
+  function automatic logic [63:0] peek(input int macro, input int word);
+    case (macro)
+      0: return u_dut.u_ingress.g_fifo[0].u_fifo.u_mem.mem[word];
+      1: return u_dut.u_ingress.g_fifo[1].u_fifo.u_mem.mem[word];
+      2: return u_dut.u_ingress.g_fifo[2].u_fifo.u_mem.mem[word];
+      3: return u_dut.g_lane[0].u_lane.u_live.u_mem.mem[word];
+      4: return u_dut.g_lane[1].u_lane.u_live.u_mem.mem[word];
+      5: return u_dut.g_lane[2].u_lane.u_live.u_mem.mem[word];
+      6: return u_dut.g_lane[3].u_lane.u_live.u_mem.mem[word];
+      7: return u_dut.g_lane[0].u_closed.u_mem.mem[word];
+      8: return u_dut.g_lane[1].u_closed.u_mem.mem[word];
+      9: return u_dut.g_lane[2].u_closed.u_mem.mem[word];
+      10: return u_dut.g_lane[3].u_closed.u_mem.mem[word];
+      11: return u_dut.u_factor_bank_0.u_mem.mem[word];
+      12: return u_dut.u_factor_bank_1.u_mem.mem[word];
+      13: return u_dut.u_whiten.u_chan_0.u_mem.mem[word];
+      14: return u_dut.u_whiten.u_chan_1.u_mem.mem[word];
+      default: return 64'd0;
+    endcase
+  endfunction
+
+  task automatic poke(input int macro, input int word, input int position, input logic value);
+    case (macro)
+      0: u_dut.u_ingress.g_fifo[0].u_fifo.u_mem.mem[word][position] = value;
+      1: u_dut.u_ingress.g_fifo[1].u_fifo.u_mem.mem[word][position] = value;
+      2: u_dut.u_ingress.g_fifo[2].u_fifo.u_mem.mem[word][position] = value;
+      3: u_dut.g_lane[0].u_lane.u_live.u_mem.mem[word][position] = value;
+      4: u_dut.g_lane[1].u_lane.u_live.u_mem.mem[word][position] = value;
+      5: u_dut.g_lane[2].u_lane.u_live.u_mem.mem[word][position] = value;
+      6: u_dut.g_lane[3].u_lane.u_live.u_mem.mem[word][position] = value;
+      7: u_dut.g_lane[0].u_closed.u_mem.mem[word][position] = value;
+      8: u_dut.g_lane[1].u_closed.u_mem.mem[word][position] = value;
+      9: u_dut.g_lane[2].u_closed.u_mem.mem[word][position] = value;
+      10: u_dut.g_lane[3].u_closed.u_mem.mem[word][position] = value;
+      11: u_dut.u_factor_bank_0.u_mem.mem[word][position] = value;
+      12: u_dut.u_factor_bank_1.u_mem.mem[word][position] = value;
+      13: u_dut.u_whiten.u_chan_0.u_mem.mem[word][position] = value;
+      14: u_dut.u_whiten.u_chan_1.u_mem.mem[word][position] = value;
+      default: ;
+    endcase
+  endtask
+
+  // fault under test
+  typedef enum int {NONE, STUCK, COUPLING, UPSET, UNKNOWN} kind_t;
+
+  string             fault = "none";
+  kind_t             kind = NONE;
+  int                target = -1;
+  int                expect_macro;
+  int                victim_word;
+  int                victim_bit;
+  logic              victim_value;
+  int                aggressor_word;
+  int                aggressor_bit;
+  logic              aggressor_last;
+  logic              armed = 1'b0;
+  logic              upset_done = 1'b0;
+  int                effects = 0;
+
+  // Cells are rewritten on the falling edge, between the macro's write and
+  // its next read, because force on one bit of a memory array is not
+  // supported alike by both simulators.
+  logic [63:0]       victim_now;
+  logic [63:0]       aggressor_now;
+
+  always @(negedge clk) begin
+    if (armed) begin
+      victim_now = peek(target, victim_word);
+      case (kind)
+        STUCK: begin
+          if (victim_now[victim_bit] !== victim_value) begin
+            effects = effects + 1;
+          end
+          poke(target, victim_word, victim_bit, victim_value);
+        end
+        COUPLING: begin
+          aggressor_now = peek(target, aggressor_word);
+          if (aggressor_last === 1'b0 && aggressor_now[aggressor_bit] === 1'b1) begin
+            if (victim_now[victim_bit] !== victim_value) begin
+              effects = effects + 1;
+            end
+            poke(target, victim_word, victim_bit, victim_value);
+          end
+          aggressor_last = aggressor_now[aggressor_bit];
+        end
+        UPSET: begin
+          // the 1p group's final element reads word 255 last, so a flip
+          // there reaches only the run's last compare
+          if (!upset_done && u_dut.u_bist.g_group[1].sequencing === 1'b1
+              && u_dut.u_bist.g_group[1].element == 3'd5) begin
+            poke(target, victim_word, victim_bit, victim_value);
+            upset_done = 1'b1;
+            effects = effects + 1;
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // run
+  int                start_cycle;
+  int                done_cycle;
+  logic [MACROS-1:0] expected;
+  logic              wait_timeout;
+  string             result;
+
+  initial begin
+    void'($value$plusargs("fault=%s", fault));
+    void'($value$plusargs("macro=%d", target));
+    if (fault == "none") begin
+      kind = NONE;
+    end else if (fault == "stuck") begin
+      kind = STUCK;
+    end else if (fault == "coupling") begin
+      kind = COUPLING;
+    end else if (fault == "upset") begin
+      kind = UPSET;
+    end else begin
+      kind = UNKNOWN;
+    end
+    expect_macro = kind == NONE ? -1 : target;
+    void'($value$plusargs("expect=%d", expect_macro));
+    expected = expect_macro < 0 ? '0 : MACROS'(1) << expect_macro;
+
+    case (kind)
+      NONE: ;
+      STUCK: begin
+        victim_word = 200;
+        victim_bit = 50;
+        victim_value = 1'b1;
+      end
+      COUPLING: begin
+        aggressor_word = 20;
+        aggressor_bit = 7;
+        victim_word = 21;
+        victim_bit = 40;
+        victim_value = 1'b0;
+      end
+      UPSET: begin
+        victim_word = 255;
+        victim_bit = 9;
+        victim_value = 1'b1;
+      end
+      default: begin
+        $display("BENCH ERROR: unknown fault %s", fault);
+        errors = errors + 1;
+      end
+    endcase
+    if (kind != NONE && (target < 0 || target >= MACROS)) begin
+      $display("BENCH ERROR: fault %s needs +macro=0..%0d", fault, MACROS - 1);
+      errors = errors + 1;
+    end
+    if (kind == UPSET && target < MACROS_TWO_PORT) begin
+      $display("BENCH ERROR: the upset case needs a 256x64 macro");
+      errors = errors + 1;
+    end
+
+    // reset, then a start from the pin once the datapath is idle
+    // Registers start at random under Verilator, so the design's assertions
+    // are held off until reset has acted. Under Icarus they start unknown,
+    // which the assertions' reset guards already skip.
+`ifdef VERILATOR
+    $assertoff(0, u_dut);
+`endif
+    repeat (16) @(posedge clk);
+`ifdef VERILATOR
+    $asserton(0, u_dut);
+`endif
+    rst_n <= 1'b1;
+    repeat (32) @(posedge clk);
+    if (bist_done !== 1'b0 || bist_fail !== '0) begin
+      $display("BENCH ERROR: bist_done %b, bist_fail %b after reset", bist_done, bist_fail);
+      errors = errors + 1;
+    end
+    if (kind == COUPLING) begin
+      aggressor_now = peek(target, aggressor_word);
+      aggressor_last = aggressor_now[aggressor_bit];
+    end
+    armed = 1'b1;
+
+    start_cycle = cycle;
+    bist_start <= 1'b1;
+    repeat (4) @(posedge clk);
+    bist_start <= 1'b0;
+    wait_timeout = 1'b1;
+    for (int count = 0; count < BIST_LIMIT; count++) begin
+      @(posedge clk);
+      if (bist_done === 1'b1) begin
+        wait_timeout = 1'b0;
+        break;
+      end
+    end
+    done_cycle = cycle;
+    armed = 1'b0;
+    repeat (4) @(posedge clk);
+
+    // per-macro result
+    for (int macro = 0; macro < MACROS; macro++) begin
+      if (bist_fail[macro] === 1'b1) begin
+        result = "fail";
+      end else if (bist_fail[macro] === 1'b0) begin
+        result = "pass";
+      end else begin
+        result = "unknown";
+      end
+      $display("macro %2d %-28s %s cycles %0d result %s", macro, macro_path(macro),
+               macro < MACROS_TWO_PORT ? "2p 128x64" : "1p 256x64",
+               macro < MACROS_TWO_PORT ? u_dut.u_bist.cycles_2p : u_dut.u_bist.cycles_1p, result);
+    end
+    $display("run %s macro %0d: start to bist_done %0d cycles, cycles_total %0d, fault acted %0d times",
+             fault, target, done_cycle - start_cycle, u_dut.u_bist.cycles_total, effects);
+
+    if (wait_timeout) begin
+      $display("BENCH ERROR: no bist_done within %0d cycles", BIST_LIMIT);
+      errors = errors + 1;
+    end
+    if (kind != NONE && effects == 0) begin
+      $display("BENCH ERROR: the injected fault never changed a cell");
+      errors = errors + 1;
+    end
+    if (bist_fail !== expected) begin
+      $display("BENCH ERROR: bist_fail %b, expected %b", bist_fail, expected);
+      errors = errors + 1;
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
