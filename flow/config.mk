@@ -77,10 +77,17 @@ export CTS_CLUSTER_DIAMETER = 30
 export TPS_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 export TPS_CLOCK_MACRO_CELL = BUFx12_ASAP7_75t_L
 export TPS_CLOCK_BALANCE_PS = 12
+# Register skew after the tree was 77 ps at placement parasitics and 92 ps extracted (run route-3), so early
+# leaves are delayed until the estimate spans at most this window.
+export TPS_CLOCK_WINDOW_PS = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TPS_FLOW)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 20
-export SETUP_SLACK_MARGIN = 0
+# post-route threshold swaps aim at this margin over the extracted slack
+export TPS_ECO_SETUP_MARGIN = 5
+# Route-3 lost 46 ps of setup from the tree's estimate to extracted parasitics with no repair after the
+# tree, so the tree and global-route repairs keep a margin that routing may consume.
+export SETUP_SLACK_MARGIN = 15
 export TNS_END_PERCENT = 100
 
 # final report

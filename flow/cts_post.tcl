@@ -147,6 +147,7 @@ foreach gate $gates {
   puts [format "tps clock: %-40s %5d sinks  mean arrival %6.1f ps  %2d delay buffers" $name \
     [llength [dict get $sinks $gate]] [dict get $means $gate] $added]
 }
+source $::env(TPS_ROOT)/flow/clock_trim.tcl
 detailed_placement
 
 # scan chains in leaf order

@@ -16,10 +16,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 flow-synth:
 	$(ORFS) synth
 
-# placement, then the flow's setup repair on the placed database (3_6), which the checks read
+# placement, then the flow's setup repair on the placed database (3_6), which the checks and the tree read
 flow-place:
 	$(ORFS) place
 	$(ORFS) do-3_6_place_repair_timing
+	cp $(TPS_RESULTS)/3_6_place_repair_timing.odb $(TPS_RESULTS)/3_place.odb
 
 flow-cts:
 	$(ORFS) cts
@@ -28,9 +29,26 @@ flow-cts:
 # the stages before it
 flow-finish:
 	$(ORFS) do-cts
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt
+	$(MAKE) -f flow/flow.mk flow-detail-route
+	$(MAKE) -f flow/flow.mk flow-eco
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) do-finish
 	$(ORFS) do-gds
+
+# detailed routing, alone on the machine, with swap space beside memory when the machine is short of it
+TPS_ROUTE_MEMORY_GIB ?= 100
+TPS_ROUTE_THREADS ?= 8
+flow-detail-route:
+	bash scripts/ensure_swap.sh $(TPS_ROUTE_MEMORY_GIB)
+	LD_PRELOAD=$(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2) $(ORFS) NUM_CORES=$(TPS_ROUTE_THREADS) do-5_2_route
+	cp $(TPS_RESULTS)/5_2_route.odb $(TPS_RESULTS)/5_2_route_routed.odb
+
+# post-route ECO: repair with extracted parasitics and an incremental route (5_2_route_routed to 5_2_route)
+flow-eco:
+	bash scripts/ensure_swap.sh $(TPS_ROUTE_MEMORY_GIB)
+	LD_PRELOAD=$(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2) $(ORFS) NUM_CORES=$(TPS_ROUTE_THREADS) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
 
 # slack and the worst paths into each unit after placement repair
 flow-report:

@@ -14,3 +14,7 @@ set_multicycle_path -hold 4 -from [get_ports {scan_en test_mode scan_in[*]}]
 set_multicycle_path -setup 5 -to [get_ports {scan_out[*]}]
 # hold stays at the launching edge
 set_multicycle_path -hold 4 -to [get_ports {scan_out[*]}]
+# Each chain ends in an AND gate with test_mode. func, capture and bist hold test_mode by case analysis, and
+# shift times its path to scan_out against two 4 ns tester budgets in the 10 ns shift period. At this
+# clock the two budgets cannot fit in 5 cycles, so the flow leaves that path to the shift mode.
+set_false_path -from [get_ports test_mode] -to [get_ports {scan_out[*]}]

@@ -18,7 +18,7 @@ proc scan_next {net} {
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         return $inst
       }
-      if {[string match BUF* $master]} {
+      if {[regexp {^(BUF|HB)} $master]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend pending $output
@@ -34,7 +34,7 @@ proc port_net {bterm} {
   set loads [$net getITerms]
   if {[llength $loads] == 1} {
     set buffer [[lindex $loads 0] getInst]
-    if {[string match BUF* [[$buffer getMaster] getName]]} {
+    if {[regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
       return [[$buffer findITerm Y] getNet]
     }
   }
@@ -55,6 +55,42 @@ proc out_driver {bterm} {
   return $bterm
 }
 
+# Each chain ends in an AND gate with test_mode, so that scan_out stays low in functional mode, as the
+# interface states. The gate sits between the last flop and the port (or its output buffer) and is made
+# once: a second pass finds it by name and only moves its chain input.
+proc chain_end_gate {bterm index test_net} {
+  set block [ord::get_db_block]
+  set name tps_scan_gate_$index
+  set gate [$block findInst $name]
+  if {$gate ne "NULL"} {
+    return [$gate findITerm A]
+  }
+  set driver [out_driver $bterm]
+  set master [[ord::get_db] findMaster $::tps_scan_gate_cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 933 "no master $::tps_scan_gate_cell for the chain-end gates"
+  }
+  set gate [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_y]
+  # The gate goes where its load is, the output buffer or the port's pin, inside the core; the detailed
+  # placement that follows makes it legal.
+  if {$driver eq $bterm} {
+    set box [$bterm getBBox]
+  } else {
+    set box [[$driver getInst] getBBox]
+  }
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [[$gate getMaster] getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$gate getMaster] getHeight])}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  $driver disconnect
+  $driver connect $output
+  [$gate findITerm Y] connect $output
+  [$gate findITerm B] connect $test_net
+  return [$gate findITerm A]
+}
+
 # Buffers left with no load after the new links, and the nets they drove.
 proc drop_idle_buffers {} {
   set dropped 1
@@ -62,7 +98,7 @@ proc drop_idle_buffers {} {
   while {$dropped} {
     set dropped 0
     foreach inst [[ord::get_db_block] getInsts] {
-      if {![string match BUF* [[$inst getMaster] getName]] || [$inst isFixed]} {
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [$inst isFixed]} {
         continue
       }
       set output [[$inst findITerm Y] getNet]
@@ -80,6 +116,8 @@ proc drop_idle_buffers {} {
   return $count
 }
 
+set ::tps_scan_gate_cell AND2x2_ASAP7_75t_L
+set test_net [port_net [$block findBTerm test_mode]]
 set ins [lmap port [get_ports {scan_in[*]}] {$block findBTerm [get_name $port]}]
 set moved 0
 set groups_total 0
@@ -144,7 +182,8 @@ foreach in $ins {
       [$flop findITerm QN] connect $previous
     }
   }
-  set end [out_driver $out]
+  regexp {\[([0-9]+)\]} [$in getName] -> index
+  set end [chain_end_gate $out $index $test_net]
   if {[$end getNet] ne $previous} {
     $end disconnect
     $end connect $previous

@@ -51,12 +51,45 @@ proc repeater_parity {inst} {
   return -1
 }
 
-# Returns the scan loads reached from a net through repeaters: {flop parity} or {port parity}.
-proc scan_loads {net parity} {
+# The port that drives a net through buffers, or "".
+proc source_port {net} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+# A chain-end gate: an AND2 entered at A whose B comes from test_mode.
+proc is_end_gate {iterm} {
+  set inst [$iterm getInst]
+  if {![string match AND2* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A"} {
+    return 0
+  }
+  set other [[$inst findITerm B] getNet]
+  return [expr {$other ne "NULL" && [source_port $other] eq "test_mode"}]
+}
+
+# Returns the scan loads reached from a net through repeaters and chain-end gates:
+# {flop inst parity gates} or {port name parity gates}, gates counting the chain-end gates passed.
+proc scan_loads {net parity {gates 0}} {
   set found {}
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "OUTPUT" && [string match {scan_out*} [$bterm getName]]} {
-      lappend found [list port [$bterm getName] $parity]
+      lappend found [list port [$bterm getName] $parity $gates]
     }
   }
   foreach iterm [$net getITerms] {
@@ -66,17 +99,22 @@ proc scan_loads {net parity} {
     set inst [$iterm getInst]
     if {[is_scan_flop $inst]} {
       if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend found [list flop $inst $parity]
+        lappend found [list flop $inst $parity $gates]
       }
       continue
     }
     set step [repeater_parity $inst]
+    set through $gates
+    if {[is_end_gate $iterm]} {
+      set step 0
+      incr through
+    }
     if {$step < 0} {
       continue
     }
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend found {*}[scan_loads [$output getNet] [expr {$parity ^ $step}]]
+        lappend found {*}[scan_loads [$output getNet] [expr {$parity ^ $step}] $through]
       }
     }
   }
@@ -100,9 +138,19 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
       incr errors
       break
     }
-    lassign [lindex $loads 0] kind object parity
+    lassign [lindex $loads 0] kind object parity gates
     if {$kind eq "port"} {
       set end $object
+      # scan_out is quiet in functional mode only behind one gate with test_mode.
+      if {$gates != 1} {
+        puts "chain $chain: $gates test_mode gates between the last flop and $end, not 1"
+        incr errors
+      }
+      break
+    }
+    if {$gates != 0} {
+      puts "chain $chain: a test_mode gate inside the chain before [$object getName]"
+      incr errors
       break
     }
     if {[dict exists $seen $object]} {
