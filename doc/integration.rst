@@ -169,20 +169,20 @@ datapath is as after reset, while configuration, counters and status are
 kept.
 
 Each macro's March takes 10 cycles a word. The results below come from the
-bench's ``bist`` run on the RTL (``signoff run --only bench``, frozen RTL of
-commit 8c9aeda), which read ``bist_fail`` clear and a whole run of 4,503
-cycles including the drain. The same table from the final netlist stays open
-until the gate-level run passes.
+bench's ``bist`` run on the RTL (frozen RTL of commit 8c9aeda) and on the
+final netlist of run route-4 (sign-off's gate-level run, seed 1), which both
+read every fail bit clear, with a whole run of 4,503 cycles including the
+drain.
 
-=========================== ====================== ======== ======== =========
-Instance                    Type                   Elements Cycles   RTL run
-=========================== ====================== ======== ======== =========
-Ingress FIFO 0 to 2         fakeregfile_128x64     6        1,280    pass
-Live banks, lanes 0 to 3    fakeregfile_128x64     6        1,280    pass
-Closed banks, lanes 0 to 3  fakeregfile_128x64     6        1,280    pass
-Factor banks 0 and 1        fakeram_256x64         6        2,560    pass
-Own-UE banks 0 and 1        fakeram_256x64         6        2,560    pass
-=========================== ====================== ======== ======== =========
+=========================== ====================== ======== ======== ======== =========
+Instance                    Type                   Elements Cycles   RTL      Netlist
+=========================== ====================== ======== ======== ======== =========
+Ingress FIFO 0 to 2         fakeregfile_128x64     6        1,280    pass     pass
+Live banks, lanes 0 to 3    fakeregfile_128x64     6        1,280    pass     pass
+Closed banks, lanes 0 to 3  fakeregfile_128x64     6        1,280    pass     pass
+Factor banks 0 and 1        fakeram_256x64         6        2,560    pass     pass
+Own-UE banks 0 and 1        fakeram_256x64         6        2,560    pass     pass
+=========================== ====================== ======== ======== ======== =========
 
 Keep-outs
 ---------
