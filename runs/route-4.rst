@@ -131,7 +131,33 @@ Sign-off
 --------
 
 The whole ``signoff run signoff/tps.toml -j 12 --record`` was started on the final database as soon as
-the GDS existed. Passed so far: lock, size (157,582 of the 340,000 cells planned), design, structure,
-bench, coverage, equiv, mutants and placement. The gate-level bench now passes every run on the final
-netlist, its BIST run reporting each of the 15 macros passing (1,280 cycles for the two-port and 2,560 for
-the single-port macros), and the check failed only on its stale pending row, which is removed.
+the GDS existed, and had not finished when this record landed, 45 minutes in::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 56 s
+    PASS  design       14 of 14 items passed, 63 s
+    PASS  structure    6 of 6 items passed, 67 s
+    PASS  bench        12 of 12 items passed, 82 s
+    PASS  coverage     14 of 14 items passed, 204 s
+    PASS  equiv        6 of 6 items passed, 211 s
+    PASS  mutants      2 of 2 items passed, 312 s
+    FAIL  gatesim      18 of 19 items passed, 432 s
+            fail pending/*: nothing fails under the pending row tps:gatesim: remove the row
+    PASS  placement    4 of 4 items passed, 617 s
+    OPEN  rtl          4 of 6 items passed, 1343 s
+    PASS  grid         7 of 7 items passed, 2089 s
+    FAIL  drc          2 of 8 items passed, 2629 s
+            fail gds/wires: 14 wires, vias or pins of the database are missing from the GDS: on M2 at 296.394 31.437 um, ...
+            fail rule/V1.M2.EN.2: 38293 of 'enclosure of V1 by M2 on one side : 5nm' at (18.30, 172.14) in tps, ...
+
+The gate-level bench passes every run on the final netlist, its BIST run reporting each of the 15 macros
+passing (1,280 cycles for the two-port and 2,560 for the single-port macros); the check failed only on its
+stale pending row, which is removed. The rtl check reads 7,890 of 23,935 register next states and 626
+macro inputs as different, with 3,997 RTL registers unpartnered, the same merge and packing cause traced
+on route-3. DRC fails where route-3's GDS passed: 14 M2 wires or vias of the database are missing from the
+GDS, and corner-spacing and V1 enclosure markers appear near the west edge. The cause is not yet traced.
+A separate power run over the busy window (``scripts/check_idle_power.sh``) read 216.24 mW and passed its
+power items, then stopped on the stale ``tps:power`` row, so the idle window was not run. Routing,
+parasitics, corners, slack, clocks, electrical, sdc, constrained, exceptions, crossings, macros, lvs, ir,
+goals and record had not been judged, so runs/signoff.csv is not written.

@@ -40,9 +40,9 @@ figures come from the same run.
 | port registers against the mean clock arrival | 40 ps | within 24.0 ps | route-4, scripts/check_clocks.tcl |
 | SLVT share | 25% | 7.2% of cells (6.3% of area) | route-4, scripts/check_layout.tcl |
 | slew, capacitance, fanout | none over | 17 slew pins in the flow's final report (open), no capacitance or fanout | route-4 |
-| idle power against full load | 15% | not yet measured (open) | scripts/check_idle_power.sh |
-| static IR drop | 3% | see runs/route-4.rst | route-4, sign-off |
-| DRC and LVS | clean | 0 detailed-routing violations; sign-off figures in runs/route-4.rst | route-4 |
+| idle power against full load | 15% | busy window 216.24 mW; idle window not yet run (open) | route-4, scripts/check_idle_power.sh |
+| static IR drop | 3% | not yet judged (open) | route-4, sign-off |
+| DRC and LVS | clean | 0 detailed-routing violations, but sign-off DRC fails on the GDS (14 M2 shapes missing, 41,673 markers in 5 rules on 124 windows; open, untraced); LVS not yet judged | route-4, sign-off |
 | scan chains | at most 16, within 10% | 16 chains of 1,553 or 1,554 flops, each ending in a `test_mode` gate; the shift simulation passes on the final netlist | route-4, scripts/scan_shift.sh |
 | coverage | 90% of lines and branches | 99.9% of lines and 99.9% of branches, 11 exclusions with reasons | signoff coverage, 8c9aeda |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants, 8c9aeda |
@@ -78,7 +78,19 @@ Open (each in signoff/pending with its figure):
 - The rtl check: 1,194 RTL registers without a partner, traced to registers
   that synthesis merged (425) or renamed when packing arrays (462); keeping
   flop names needs a new synthesis and layout.
-- Idle power against full load has not been measured on route-4.
+- Sign-off DRC fails on route-4's GDS where route-3's passed: 14 M2 wires
+  or vias of the database are missing from the GDS, and corner-spacing and
+  V1 enclosure markers appear; not yet traced.
+- The whole sign-off run of route-4 had passed lock, size, design,
+  structure, bench, coverage, equiv, mutants, placement and grid after 45
+  minutes, with gatesim failing only on a stale pending row since removed,
+  and had not reached routing, lvs, corners, parasitics, slack, clocks,
+  electrical, sdc, constrained, exceptions, crossings, macros, ir, goals and
+  record, so runs/signoff.csv is missing.
+- Idle power against full load: the busy window reads 216.24 mW; the idle
+  window has not been run.
+- The release run from a clean checkout (`make signoff`), `--release` and
+  the v1.0 tag have not been made.
 - The post-route ECO runs threshold swaps only. Its sizing and buffering step
   with an incremental route is written but off, since the router's first
   pass walks the whole die (36 GB at 10% of it after 6 minutes at 4 threads).
