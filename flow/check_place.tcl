@@ -7,7 +7,8 @@ proc fail {message} {
 }
 
 # design and flow constraints
-# Object queries are wrapped while the SDC is read, so that a name matching nothing stops the check, and
+# Object queries are wrapped while the SDC is read, so that a name matching nothing stops the check (a
+# query with -quiet tests for something that a later stage adds), and
 # every exception is recorded to be matched against a path afterwards.
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -16,7 +17,7 @@ foreach query {get_ports get_pins get_cells get_nets get_lib_cells get_clocks} {
   rename ::$query ::tps_$query
   proc ::$query {args} [format {
     set found [tps_%1$s {*}$args]
-    if {![llength $found]} {
+    if {![llength $found] && "-quiet" ni $args} {
       fail "%1$s $args matches nothing"
     }
     return $found

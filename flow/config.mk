@@ -39,6 +39,11 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc -booth
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 1017
+# Flip-flops keep their RTL names (flow/synth_keep.tcl) for the comparison with the RTL.
+export TPS_SYNTH_KEEP ?= 1
+ifeq ($(TPS_SYNTH_KEEP),1)
+export SYNTH_CANONICALIZE_TCL = $(TPS_FLOW)/synth_keep.tcl
+endif
 
 # floorplan
 # The core is sized in the pre-floorplan hook from the synthesized area, and the flops get their scan twins
@@ -89,6 +94,10 @@ export TPS_ECO_SETUP_MARGIN = 5
 # tree, so the tree and global-route repairs keep a margin that routing may consume.
 export SETUP_SLACK_MARGIN = 15
 export TNS_END_PERCENT = 100
+# Route-4 read 17 pins up to 46 ps (14%) over the 320 ps slew limit after detailed routing, where the
+# global-route repair had left none, so repair aims 20% under the slew and capacitance limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TPS_FLOW)/final_pre.tcl

@@ -17,4 +17,8 @@ set_multicycle_path -hold 4 -to [get_ports {scan_out[*]}]
 # Each chain ends in an AND gate with test_mode. func, capture and bist hold test_mode by case analysis, and
 # shift times its path to scan_out against two 4 ns tester budgets in the 10 ns shift period. At this
 # clock the two budgets cannot fit in 5 cycles, so the flow leaves that path to the shift mode.
-set_false_path -from [get_ports test_mode] -to [get_ports {scan_out[*]}]
+# The gates are made after the tree (flow/scan_restitch.tcl), which reads this file again; before that
+# no path runs from test_mode to scan_out, and the exception is left out.
+if {[llength [get_cells -quiet tps_scan_gate_*]] > 0} {
+  set_false_path -from [get_ports test_mode] -to [get_ports {scan_out[*]}]
+}
