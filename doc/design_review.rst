@@ -200,8 +200,8 @@ Found in implementation
        ``test_mode``.
      - Gate-level bench in sign-off; the scan trace requires exactly one
        gate fed from ``test_mode`` at each chain end.
-     - scan shift passes through the gates on route-2's tree; gate-level
-       run of route-4 pending
+     - scan shift passes through the gates on route-4's final netlist, and
+       every gate-level bench run passes on it (route-4)
    * - I2
      - The BIST failure path was never exercised, so a compare or sampling
        fault would go unseen.
@@ -227,3 +227,13 @@ Found in implementation
      - ``tests/powerup/run.sh`` shows the figure independent of power-up
        state.
      - explained in the verification document
+   * - I5
+     - Synthesis merged equal registers (per-unit reset copies, address
+       copies) and packed register arrays into wider words, so the
+       comparison with the RTL found no partner for 3,997 RTL registers and
+       read the units behind a merged reset register as different.
+     - medium
+     - The synthesis hook ``flow/synth_keep.tcl`` maps arrays to flops
+       under their names and keeps every flop (25,551 flops against 24,864).
+     - sign-off ``rtl`` on the final netlist of run route-5.
+     - see runs/route-5.rst

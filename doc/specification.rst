@@ -323,6 +323,9 @@ The RTL was frozen at that count (commit 8c9aeda). Its flat synthesis gives
 169,211 cells (run place-5), so the planned size is corrected to about
 170,000 cells, and the specification's cell ceiling is twice that, 340,000.
 The tree, repair and hold buffers come on top of the synthesized count.
+Since run place-6 the synthesis keeps every flop under its RTL name, so that
+equal registers are no longer merged: 171,579 cells with 25,551 flops
+(against 24,864), still about the corrected 170,000.
 
 Clock, reset and modes
 ----------------------

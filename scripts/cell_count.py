@@ -63,6 +63,10 @@ def synthesize(files, work, lanes):
                   f"-G LANES={lanes} {blackboxes} {' '.join(files)}\n")
         out.write("setattr -unset init\n")
         out.write("hierarchy -check -top tps\n")
+        # as flow/synth_keep.tcl: register arrays as flops under their names, every flop kept
+        out.write("proc\nmemory_collect\nmemory_map\nopt_clean\n")
+        out.write("setattr -set keep 1 " + " ".join("t:$" + kind for kind in (
+            "dff", "dffe", "adff", "adffe", "sdff", "sdffe", "sdffce", "aldff", "aldffe", "dffsr", "dffsre")) + "\n")
         out.write("synth -top tps -noabc -booth\n")
         out.write(f"dfflibmap {' '.join('-liberty ' + lib for lib in seq_libs)} {dont_use}\n")
         out.write("opt\n")

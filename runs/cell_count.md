@@ -6,37 +6,37 @@ Synthesis of design.json's files at LANES=4, hierarchy kept, mapped to the ASAP7
 
 | unit | planned cells | synthesized cells | ratio |
 |---|---:|---:|---:|
-| ingress and registers | 3,000 | 6,530 | 2.18 |
-| lanes | 14,000 | 30,243 | 2.16 |
-| factorizer | 8,000 | 33,245 | 4.16 |
-| whitening and Gram | 14,000 | 61,027 | 4.36 |
-| scoring | 4,000 | 27,552 | 6.89 |
-| report formatter | 1,500 | 10,363 | 6.91 |
+| ingress and registers | 3,000 | 6,539 | 2.18 |
+| lanes | 14,000 | 30,974 | 2.21 |
+| factorizer | 8,000 | 33,338 | 4.17 |
+| whitening and Gram | 14,000 | 61,766 | 4.41 |
+| scoring | 4,000 | 27,799 | 6.95 |
+| report formatter | 1,500 | 10,382 | 6.92 |
 | BIST controller and wrappers | 2,500 | 5,055 | 2.02 |
 | tree, repair and hold buffers | 6,000 | added after synthesis | |
-| synthesized total | 47,000 | 174,015 | 3.70 |
+| synthesized total | 47,000 | 175,853 | 3.74 |
 
 Macros: 15.
 
-The flat synthesis of the flow (build/flow/reports/asap7/tps/base/synth_stat.txt) has 169,211 cells, macros included.
+The flat synthesis of the flow (build/flow/reports/asap7/tps/base/synth_stat.txt) has 171,579 cells, macros included.
 
 ## By top-level instance
 
 | instance | module | cells |
 |---|---|---:|
-| (top level) | tps | 861 |
+| (top level) | tps | 879 |
 | g_lane[0].u_clock_gate | tps_clock_gate | 1 |
 | g_lane[0].u_closed | tps_sram_2p_128x64 | 295 |
-| g_lane[0].u_lane | tps_lane | 8,040 |
+| g_lane[0].u_lane | tps_lane | 7,866 |
 | g_lane[1].u_clock_gate | tps_clock_gate | 1 |
 | g_lane[1].u_closed | tps_sram_2p_128x64 | 295 |
-| g_lane[1].u_lane | tps_lane | 7,797 |
+| g_lane[1].u_lane | tps_lane | 8,177 |
 | g_lane[2].u_clock_gate | tps_clock_gate | 1 |
 | g_lane[2].u_closed | tps_sram_2p_128x64 | 295 |
-| g_lane[2].u_lane | tps_lane | 7,750 |
+| g_lane[2].u_lane | tps_lane | 8,042 |
 | g_lane[3].u_clock_gate | tps_clock_gate | 1 |
 | g_lane[3].u_closed | tps_sram_2p_128x64 | 295 |
-| g_lane[3].u_lane | tps_lane | 7,836 |
+| g_lane[3].u_lane | tps_lane | 8,069 |
 | u_bist | tps_bist | 638 |
 | u_clock_gate_bist | tps_clock_gate | 1 |
 | u_clock_gate_closed | tps_clock_gate | 1 |
@@ -44,11 +44,11 @@ The flat synthesis of the flow (build/flow/reports/asap7/tps/base/synth_stat.txt
 | u_clock_gate_factor_bank | tps_clock_gate | 1 |
 | u_clock_gate_free | tps_clock_gate | 1 |
 | u_clock_gate_whiten | tps_clock_gate | 1 |
-| u_factor | tps_factor | 33,245 |
+| u_factor | tps_factor | 33,338 |
 | u_factor_bank_0 | tps_sram_1p_256x64 | 293 |
 | u_factor_bank_1 | tps_sram_1p_256x64 | 293 |
-| u_ingress | tps_ingress | 6,540 |
-| u_report | tps_report | 10,363 |
-| u_score | tps_score | 27,552 |
+| u_ingress | tps_ingress | 6,531 |
+| u_report | tps_report | 10,382 |
+| u_score | tps_score | 27,799 |
 | u_sync_bist | tps_sync | 4 |
-| u_whiten | tps_whiten | 61,613 |
+| u_whiten | tps_whiten | 62,352 |
