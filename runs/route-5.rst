@@ -1,0 +1,65 @@
+route-5: the names-kept synthesis through the tree, routing, ECO and sign-off
+=============================================================================
+
+The placed database of run place-6 (frozen RTL of commit 8c9aeda, flop names kept), after the flow's
+post-placement setup repair, was taken through the clock tree, global routing with repair, detailed
+routing, the threshold-swap ECO, fill, the final report and the GDS with ``make -f flow/flow.mk
+flow-finish`` (flow of commit fe29618, 8 threads), on a machine whose build folder started empty.
+
+Clock tree
+----------
+
+The gate trees were balanced (means from 485.7 to 502.3 ps, 0 to 3 delay buffers a gate) and the leaf
+trim delayed 48 early leaves::
+
+    tps clock trim: round 0, 1665 leaves, registers from 439.3 to 529.2 ps, skew 89.8 ps, step 40.0 ps
+    tps clock trim: round 1, 1665 leaves, registers from 469.3 to 525.0 ps, skew 55.7 ps, step 38.8 ps
+
+The chains were stitched again in leaf order (2,231 leaf groups, 12,514 scan inputs moved) with their
+``test_mode`` gates. On the tree's database, ``scripts/check_clocks.tcl`` reads 48.8 ps of register skew
+at the slow corner and 35.4 ps at the fast one with placement parasitics, port registers within 20.4 ps,
+and ``scripts/scan_shift.sh`` passes through all 16 chains (1,579 or 1,580 flops).
+
+After the tree and before its repair, setup read -123.1 ps (1,285 endpoints under the 15 ps margin, worst
+in the Gram's adder banks), as in route-4 (-124.0 ps). The repair took it to +7.975 ps (4 endpoints still
+inside the margin; route-4: -31.8 ps) with 1,034 resizings, 472 buffers and 15 clones, then added 13,203
+hold buffers, leaving -22.6 ps of hold at a Gram scan input. The stage took 51 minutes and ends at 56%
+utilization (31,396 um2).
+
+Global routing
+--------------
+
+Global routing has no overflow (M2 at 44% and M3 at 34% of their resources, 1.30 m of wire). Repair then
+fixed 105 slew violations with 242 buffers (now with the 20% margin), took setup from -37.3 to -5.5 ps
+with 2,323 resizings, 488 buffers, 20 clones and 271 pin swaps (72 minutes of the stage's 105), and hold
+to +20.0 ps with 1,695 buffers. The stage's report, with global-route parasitics:
+
+=============================== ============== ==============
+figure at global routing        route-4        route-5
+=============================== ============== ==============
+setup worst slack               -53.1 ps       -7.3 ps
+setup total negative slack                     -13.2 ps
+setup endpoints failing                        3
+hold endpoints failing                         0
+slew, capacitance, fanout       (not counted)  0, 0, 0
+utilization                     58%            58% (32,798 um2)
+=============================== ============== ==============
+
+Comparison with the RTL
+-----------------------
+
+``signoff run --only rtl,equiv`` was run on the tree's database (4_cts.odb, given to sign-off as the final
+database through ``-D work=``), since the final one was not yet built. Both pass on their items::
+
+    PASS  equiv   25281 of 25281 registers' next states proved equal to the synthesised netlist
+    rtl: ports, outputs (82 of 82), registers (25458 of 25670 next states proved), clocks and resets
+         (25266 of 25266), macros (1906 of 1906 inputs) pass; 0 differences from the RTL in 64 random
+         runs of 20000 cycles
+    note: not a full proof: 212 of 78190 compare points rest on 20000 random cycles
+          (g_lane[0].u_lane.imag_imag_low_low[7], ...)
+
+The check failed only on its pending row, which is removed: route-4's netlist read 7,890 next states
+and 626 macro inputs as different with 3,997 RTL registers unpartnered. The 212 undecided points are the
+lanes' partial products and the scaler's low bits; 33 RTL registers (constant or unread bits such as
+``u_whiten.u_solve.row0_re[7:0]``) have no netlist partner. The final netlist differs from the tree's by
+repair buffers and sizes only; the whole run on it judges the check again.

@@ -18,34 +18,38 @@ frozen outline, from the flow's final report.
 ## Targets
 
 The RTL is frozen at commit 8c9aeda, with its core outline of 298.944 x
-187.920 um (die 303.264 x 192.240 um, 58,299.5 um2), 54% starting
-utilization at 1.6:1 from run place-5. Layout figures come from run route-4
-(runs/route-4.rst), which took that placement through the tree, routing,
-the threshold-swap ECO and GDS with the flow of commit 308e4a8, and from the
-whole `signoff run` on its final database. Bench, coverage and mutant
-figures come from the same run.
+187.920 um (die 303.264 x 192.240 um, 58,299.5 um2) from run place-5. Two
+runs give the layout figures. Run route-4 (runs/route-4.rst; place-5's
+synthesis, flow of commit 308e4a8) is the last one with a final database,
+GDS and sign-off results. Run route-5 (runs/route-5.rst; run place-6's
+synthesis that keeps flop names, flow of commit fe29618) had reached
+detailed routing when this revision landed; its rows are marked route-5 and
+name the stage. Bench, coverage and mutant figures come from sign-off's
+lock, design, bench, coverage and mutants checks, run on the frozen RTL and
+bench at commit b864cea (runs/signoff.csv holds the bench's figures).
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clock at SS 0.63 V 100 C, setup slack | 1.017 ns | -37.1 ps setup in func (open), hold -0.5 ps, both from the flow's final report with extracted parasitics; sign-off figures in runs/route-4.rst | route-4 |
-| placed worst setup slack | -51 ps after placement | -122.8 ps after placement, +0.04 ps after the flow's setup repair (open) | place-5 |
+| clock at SS 0.63 V 100 C, setup slack | 1.017 ns | route-4 final (extracted): -37.1 ps setup in func, hold -0.5 ps (open); route-5: +8.0 ps after the tree's repair, -7.3 ps (3 endpoints, TNS -13.2 ps) and no hold miss at global routing | route-4, route-5 |
+| placed worst setup slack | -51 ps after placement | -60.9 ps after placement (444 endpoints), +0.007 ps after the flow's setup repair (open by 10 ps before repair) | place-6 |
 | neighbor-vector interval x lanes | 36 cycles | 9 x 4 = 36 | bench, workload |
 | refresh, close accepted to factors complete | 2,400 cycles | 2,346 (worst, short UEs), the same from random power-up states | bench, shortue; tests/powerup |
 | report latency, last column to last word | 2,000 cycles | 1,616 (worst, short UEs) | bench, shortue |
-| BIST, all 15 macros | 20,000 cycles | 4,503 start to done, March 1,280 (two-port) and 2,560 (single-port), every macro passing on the RTL and on the final netlist | bench and gate-level bench, bist |
-| synthesized cells | 510,000 (1.5 x 340,000) | 169,211 flat (sign-off counts 157,582 without buffers and ties) | sign-off size, place-5 |
+| BIST, all 15 macros | 20,000 cycles | 4,503 start to done, March 1,280 (two-port) and 2,560 (single-port), every macro passing on the RTL and on route-4's final netlist | bench and gate-level bench, bist |
+| synthesized cells | 510,000 (1.5 x 340,000) | 171,579 flat with flop names kept (place-6; place-5's 169,211 read 157,582 in sign-off's count without buffers and ties) | place-6, sign-off size on place-5 |
 | placed cells | about 170,000 (corrected estimate) | 198,630 instances after routing, fill aside | route-4 |
-| outline | 1.6:1 at 54% starting utilization, die 58,299 to 58,300 um2 | core 298.944 x 187.920 um, 54.0% start, 57.7% final | route-4, scripts/check_layout.tcl |
-| clock skew | 80 ps | 64.3 ps slow, 47.3 ps fast, extracted | route-4, scripts/check_clocks.tcl |
-| port registers against the mean clock arrival | 40 ps | within 24.0 ps | route-4, scripts/check_clocks.tcl |
+| outline | 1.6:1 at 54% starting utilization, die 58,299 to 58,300 um2 | core 298.944 x 187.920 um; 54.8% at the floorplan and 58% at global routing (route-5); 54.0% start, 57.7% final (route-4) | place-6, route-5, route-4 |
+| clock skew | 80 ps | route-4 final, extracted: 64.3 ps slow, 47.3 ps fast; route-5 tree, placement parasitics: 48.8 ps slow, 35.4 ps fast | scripts/check_clocks.tcl |
+| port registers against the mean clock arrival | 40 ps | within 24.0 ps (route-4 final), 20.4 ps (route-5 tree) | scripts/check_clocks.tcl |
 | SLVT share | 25% | 7.2% of cells (6.3% of area) | route-4, scripts/check_layout.tcl |
-| slew, capacitance, fanout | none over | 17 slew pins in the flow's final report (open), no capacitance or fanout | route-4 |
+| slew, capacitance, fanout | none over | route-4 final: 17 slew pins (open); route-5 at global routing: none, with repair aiming 20% under the limits | route-4, route-5 |
 | idle power against full load | 15% | busy window 216.24 mW; idle window not yet run (open) | route-4, scripts/check_idle_power.sh |
-| static IR drop | 3% | not yet judged (open) | route-4, sign-off |
-| DRC and LVS | clean | 0 detailed-routing violations, but sign-off DRC fails on the GDS (14 M2 shapes missing, 41,673 markers in 5 rules on 124 windows; open, untraced); LVS not yet judged | route-4, sign-off |
-| scan chains | at most 16, within 10% | 16 chains of 1,553 or 1,554 flops, each ending in a `test_mode` gate; the shift simulation passes on the final netlist | route-4, scripts/scan_shift.sh |
-| coverage | 90% of lines and branches | 99.9% of lines and 99.9% of branches, 11 exclusions with reasons | signoff coverage, 8c9aeda |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants, 8c9aeda |
+| static IR drop | 3% | not yet judged (open) | |
+| DRC and LVS | clean | route-4: 0 detailed-routing violations, but sign-off DRC fails on its GDS (14 M2 shapes missing, 41,673 markers in 5 rules on 124 windows; open, untraced); LVS not yet judged | route-4, sign-off |
+| match with the RTL | proved, or random runs where undecided | tree's netlist of route-5: all items pass, 25,458 of 25,670 next states and 1,906 of 1,906 macro inputs proved, 212 points on 64 random runs with 0 differences (route-4: 7,890 next states different) | sign-off rtl, route-5 |
+| scan chains | at most 16, within 10% | route-5: 16 chains of 1,579 or 1,580 flops, each ending in a `test_mode` gate, shift simulation passes on the tree's database; route-4: the same on its final netlist (1,553 or 1,554) | scripts/scan_shift.sh |
+| coverage | 90% of lines and branches | 99.9% of lines and 99.9% of branches, 11 exclusions with reasons | signoff coverage, b864cea |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants, b864cea |
 | TPMI agreement with a float reference | | 94.4% subband, 95.5% wideband over 400 scenarios | runs/width_study.md |
 
 ## Closed and open
@@ -61,34 +65,34 @@ power-up runs; the BIST fault bench (a coupling fault in a two-port macro and
 a stuck-at fault in a single-port macro each set only that macro's fail
 bit); the clock tree with the macros on the register tree, the gates' trees
 balanced, early leaves delayed, and the scan chains stitched again in leaf
-order with a `test_mode` gate at each chain end; the frozen design through
-detailed routing, the threshold-swap ECO and GDS (run route-4); register
-skew, port arrival, utilization, SLVT share, chains and scan shift on the
-final database; the hand-off views target with its read-back check.
+order with a `test_mode` gate at each chain end; a synthesis that keeps
+flop names, under which the comparison with the RTL passes (run route-5,
+on the tree's netlist); the frozen design through detailed routing, the
+threshold-swap ECO and GDS (run route-4); register skew, port arrival,
+utilization, SLVT share, chains and scan shift on route-4's final database;
+the hand-off views target with its read-back check.
 
 Open (each in signoff/pending with its figure):
 
-- Setup at the slow corner: -37.1 ps in the flow's final report with
-  extracted parasitics (0.81 ns over 92 endpoints), in the whitening solve's
-  MACs. Run place-5's record traces it to the scoring unit's products placed
-  in the solve's band, with global placement's timing weights set against a
-  test-port path; the fix is a placement run, not yet made.
-- Slew: 17 pins over the limit in the flow's final report, on hold buffers
-  and scan inputs.
-- The rtl check: 1,194 RTL registers without a partner, traced to registers
-  that synthesis merged (425) or renamed when packing arrays (462); keeping
-  flop names needs a new synthesis and layout.
+- Run route-5 was in detailed routing when this revision landed; its ECO,
+  fill, final report, GDS, views and the whole sign-off run are still to
+  come. Its figures so far are in runs/route-5.rst.
+- Setup at the slow corner: route-4's final database misses by 37.1 ps
+  (extracted). Route-5 is at -7.3 ps with global-route parasitics; the
+  post-route threshold-swap ECO follows detailed routing.
+- Slew: 17 pins over the limit on route-4's final database; route-5 has
+  none at global routing.
 - Sign-off DRC fails on route-4's GDS where route-3's passed: 14 M2 wires
   or vias of the database are missing from the GDS, and corner-spacing and
-  V1 enclosure markers appear; not yet traced.
-- The whole sign-off run of route-4 had passed lock, size, design,
-  structure, bench, coverage, equiv, mutants, placement and grid after 45
-  minutes, with gatesim failing only on a stale pending row since removed,
-  and had not reached routing, lvs, corners, parasitics, slack, clocks,
-  electrical, sdc, constrained, exceptions, crossings, macros, ir, goals and
-  record, so runs/signoff.csv is missing.
-- Idle power against full load: the busy window reads 216.24 mW; the idle
-  window has not been run.
+  V1 enclosure markers appear; not yet traced (the GDS was streamed while
+  the final report still ran).
+- No whole sign-off run has finished on a final database since route-3, so
+  runs/signoff.csv holds only the bench's figures, and tps:record stays
+  open.
+- Idle power against full load and static IR drop are not yet measured on
+  a final netlist.
+- The placed worst slack misses the -51 ps bar by 10 ps before the flow's
+  repair (place-6).
 - The release run from a clean checkout (`make signoff`), `--release` and
   the v1.0 tag have not been made.
 - The post-route ECO runs threshold swaps only. Its sizing and buffering step
@@ -101,7 +105,8 @@ Open (each in signoff/pending with its figure):
   procedures, which are not a documented interface; the fault bench is not
   part of sign-off coverage and no run reads a failing `BIST_FAIL` register;
   the views check times the slow model only, against an ideal parent clock;
-  the whitening unit bench's Icarus runs take about 8 minutes each.
+  the whitening unit bench's Icarus runs take about 8 minutes each; the
+  rtl check's 212 undecided points rest on random runs only.
 
 The block is flat, so there is no hierarchy to time flat.
 
