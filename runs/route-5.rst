@@ -63,3 +63,22 @@ and 626 macro inputs as different with 3,997 RTL registers unpartnered. The 212 
 lanes' partial products and the scaler's low bits; 33 RTL registers (constant or unread bits such as
 ``u_whiten.u_solve.row0_re[7:0]``) have no netlist partner. The final netlist differs from the tree's by
 repair buffers and sizes only; the whole run on it judges the check again.
+
+Detailed routing
+----------------
+
+``flow-detail-route`` ran alone on the machine at 8 threads with jemalloc; ``scripts/ensure_swap.sh`` found
+47 GiB of memory and no swap, and added a 53 GiB swap file under /var/cache, as its log says::
+
+    ensure_swap: 47 GiB of memory and 0 GiB of swap, adding 53 GiB in /var/cache/tps_swap.1798085113
+
+Its first pass was slower than route-4's (27.7 minutes for the whole pass there)::
+
+    Completing 50% with 10070 violations.
+    elapsed time = 00:23:29, memory = 41908.46 (MB).
+    Completing 60% with 20391 violations.
+    elapsed time = 00:30:12, memory = 23414.33 (MB).
+
+The machine's used memory, sampled each minute, had reached 42.7 GB with no swap in use at that point,
+when this record landed. The ECO, fill, final report, GDS, views and the whole sign-off run follow on the
+routed database.
