@@ -36,7 +36,7 @@ bench at commit b864cea (runs/signoff.csv holds the bench's figures).
 | refresh, close accepted to factors complete | 2,400 cycles | 2,346 (worst, short UEs), the same from random power-up states | bench, shortue; tests/powerup |
 | report latency, last column to last word | 2,000 cycles | 1,616 (worst, short UEs) | bench, shortue |
 | BIST, all 15 macros | 20,000 cycles | 4,503 start to done, March 1,280 (two-port) and 2,560 (single-port), every macro passing on the RTL and on route-4's final netlist | bench and gate-level bench, bist |
-| synthesized cells | 510,000 (1.5 x 340,000) | 171,579 flat with flop names kept (place-6; place-5's 169,211 read 157,582 in sign-off's count without buffers and ties) | place-6, sign-off size on place-5 |
+| synthesized cells | 510,000 (1.5 x 340,000) | 171,579 flat with flop names kept; sign-off's count without buffers and ties 159,850 | place-6, sign-off size on route-5's tree netlist |
 | placed cells | about 170,000 (corrected estimate) | 198,630 instances after routing, fill aside | route-4 |
 | outline | 1.6:1 at 54% starting utilization, die 58,299 to 58,300 um2 | core 298.944 x 187.920 um; 54.8% at the floorplan and 58% at global routing (route-5); 54.0% start, 57.7% final (route-4) | place-6, route-5, route-4 |
 | clock skew | 80 ps | route-4 final, extracted: 64.3 ps slow, 47.3 ps fast; route-5 tree, placement parasitics: 48.8 ps slow, 35.4 ps fast | scripts/check_clocks.tcl |
