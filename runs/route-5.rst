@@ -65,7 +65,7 @@ lanes' partial products and the scaler's low bits; 33 RTL registers (constant or
 repair buffers and sizes only; the whole run on it judges the check again.
 
 ``signoff run --only size,structure,crossings`` on the same netlist passes all three: size counts 159,850
-of the 340,000 planned cells (171,560 synthesized), and the kept flops leave no constant output, unread
+of the 340,000 planned cells, and the kept flops leave no constant output, unread
 input or other structure fault.
 
 Detailed routing
