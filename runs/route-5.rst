@@ -68,6 +68,15 @@ repair buffers and sizes only; the whole run on it judges the check again.
 of the 340,000 planned cells, and the kept flops leave no constant output, unread
 input or other structure fault.
 
+``signoff run --only gatesim`` on the same netlist (the bench on the synthesized and the tree's netlist,
+from three random starts and from all ones) passes all 18 items. Its BIST run reports every macro
+passing, 1,280 March cycles for each two-port and 2,560 for each single-port macro, 4,503 cycles from
+start to done::
+
+    bist macro 0 cycles 1280 result pass
+    ...
+    bist macro 14 cycles 2560 result pass
+
 Detailed routing
 ----------------
 
@@ -83,6 +92,10 @@ Its first pass was slower than route-4's (27.7 minutes for the whole pass there)
     Completing 60% with 20391 violations.
     elapsed time = 00:30:12, memory = 23414.33 (MB).
 
-The machine's used memory, sampled each minute, had reached 42.7 GB with no swap in use at that point,
-when this record landed. The ECO, fill, final report, GDS, views and the whole sign-off run follow on the
+The first pass ended after 60 minutes with 59,034 violations and a peak of 47.6 GB (the gate-level run
+above shared the machine for its last 30 minutes, with up to 3 GB in swap)::
+
+    [INFO DRT-0267] cpu time = 07:27:45, elapsed time = 00:59:56, memory = 3361.12 (MB), peak = 47554.00 (MB)
+
+The second pass was running when this record landed. The ECO, fill, final report, GDS, views and the whole sign-off run follow on the
 routed database.

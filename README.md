@@ -35,7 +35,7 @@ bench at commit b864cea (runs/signoff.csv holds the bench's figures).
 | neighbor-vector interval x lanes | 36 cycles | 9 x 4 = 36 | bench, workload |
 | refresh, close accepted to factors complete | 2,400 cycles | 2,346 (worst, short UEs), the same from random power-up states | bench, shortue; tests/powerup |
 | report latency, last column to last word | 2,000 cycles | 1,616 (worst, short UEs) | bench, shortue |
-| BIST, all 15 macros | 20,000 cycles | 4,503 start to done, March 1,280 (two-port) and 2,560 (single-port), every macro passing on the RTL and on route-4's final netlist | bench and gate-level bench, bist |
+| BIST, all 15 macros | 20,000 cycles | 4,503 start to done, March 1,280 (two-port) and 2,560 (single-port), every macro passing on the RTL, on route-4's final netlist and on route-5's tree netlist | bench and gate-level bench, bist |
 | synthesized cells | 510,000 (1.5 x 340,000) | 171,579 flat with flop names kept; sign-off's count without buffers and ties 159,850 | place-6, sign-off size on route-5's tree netlist |
 | placed cells | about 170,000 (corrected estimate) | 198,630 instances after routing, fill aside | route-4 |
 | outline | 1.6:1 at 54% starting utilization, die 58,299 to 58,300 um2 | core 298.944 x 187.920 um; 54.8% at the floorplan and 58% at global routing (route-5); 54.0% start, 57.7% final (route-4) | place-6, route-5, route-4 |
@@ -66,8 +66,9 @@ a stuck-at fault in a single-port macro each set only that macro's fail
 bit); the clock tree with the macros on the register tree, the gates' trees
 balanced, early leaves delayed, and the scan chains stitched again in leaf
 order with a `test_mode` gate at each chain end; a synthesis that keeps
-flop names, under which the comparison with the RTL passes (run route-5,
-on the tree's netlist); the frozen design through detailed routing, the
+flop names, under which the comparison with the RTL, equivalence, size,
+structure, crossings and the gate-level bench pass (run route-5, on the
+tree's netlist); the frozen design through detailed routing, the
 threshold-swap ECO and GDS (run route-4); register skew, port arrival,
 utilization, SLVT share, chains and scan shift on route-4's final database;
 the hand-off views target with its read-back check.
