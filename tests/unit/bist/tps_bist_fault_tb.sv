@@ -6,12 +6,17 @@ module tps_bist_fault_tb;
   localparam int MACROS = 2 * LANES + 7;
   localparam int MACROS_TWO_PORT = 2 * LANES + 3;
   localparam int BIST_LIMIT = 20000;
+  localparam int READ_LIMIT = 2000;
+  localparam int READ_SETTLE = 32;
+  localparam real DRIVE_DELAY = 0.125;
 
   logic              clk = 1'b0;
   logic              rst_n = 1'b0;
   logic              bist_start = 1'b0;
   logic              bist_done;
   logic [MACROS-1:0] bist_fail;
+  logic              in_valid = 1'b0;
+  logic [191:0]      in_data = '0;
   logic              in_ready;
   logic              out_valid;
   logic [63:0]       out_data;
@@ -30,8 +35,8 @@ module tps_bist_fault_tb;
   ) u_dut (
     .clk        (clk),
     .rst_n      (rst_n),
-    .in_valid   (1'b0),
-    .in_data    (192'd0),
+    .in_valid   (in_valid),
+    .in_data    (in_data),
     .in_ready   (in_ready),
     .out_valid  (out_valid),
     .out_data   (out_data),
@@ -109,6 +114,89 @@ module tps_bist_fault_tb;
     endcase
   endtask
 
+  // configuration reads
+  function automatic logic [191:0] read_word(input logic [7:0] address);
+    logic [191:0] word;
+    word = '0;
+    word[191:190] = 2'd2;
+    word[189] = 1'b1;
+    word[183:176] = address;
+    return word;
+  endfunction
+
+  logic [63:0]       egress_word [$];
+
+  always @(negedge clk) begin
+    if (rst_n === 1'b1 && out_valid === 1'b1) begin
+      egress_word.push_back(out_data);
+    end
+  end
+
+  // Ingress words change a little after the rising edge. Set on the edge
+  // itself they race the block's input registers, and under Verilator a
+  // read goes unanswered.
+  task automatic send_read(input logic [7:0] address);
+    int waited;
+    in_data = read_word(address);
+    in_valid = 1'b1;
+    waited = 0;
+    forever begin
+      @(negedge clk);
+      if (in_ready === 1'b1) begin
+        break;
+      end
+      waited = waited + 1;
+      if (waited >= READ_LIMIT) begin
+        $display("BENCH ERROR: read of register %h not accepted in %0d cycles", address, READ_LIMIT);
+        errors = errors + 1;
+        break;
+      end
+    end
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    in_valid = 1'b0;
+  endtask
+
+  logic [7:0]        read_address [3] = '{8'h0A, 8'h04, 8'h0B};
+  logic [31:0]       register_value [3];
+  logic              register_known [3];
+
+  task automatic read_registers();
+    int waited;
+    logic [63:0] word;
+    @(posedge clk);
+    #(DRIVE_DELAY);
+    foreach (read_address[index]) begin
+      register_known[index] = 1'b0;
+      send_read(read_address[index]);
+    end
+    waited = 0;
+    while (egress_word.size() < $size(read_address) && waited < READ_LIMIT) begin
+      @(posedge clk);
+      waited = waited + 1;
+    end
+    repeat (READ_SETTLE) @(posedge clk);
+
+    if (egress_word.size() != $size(read_address)) begin
+      $display("BENCH ERROR: %0d egress words for %0d register reads", egress_word.size(), $size(read_address));
+      errors = errors + 1;
+    end
+    foreach (egress_word[index]) begin
+      word = egress_word[index];
+      if (index >= $size(read_address)) begin
+        $display("BENCH ERROR: extra egress word %h", word);
+        errors = errors + 1;
+      end else if (word[63:62] !== 2'd2 || word[55:48] !== read_address[index] || word[47:32] !== 16'd0
+                   || word[61:56] !== 6'd0) begin
+        $display("BENCH ERROR: register read of %h answered with %h", read_address[index], word);
+        errors = errors + 1;
+      end else begin
+        register_value[index] = word[31:0];
+        register_known[index] = 1'b1;
+      end
+    end
+  endtask
+
   // fault under test
   typedef enum int {NONE, STUCK, COUPLING, UPSET, UNKNOWN} kind_t;
 
@@ -173,6 +261,10 @@ module tps_bist_fault_tb;
   logic [MACROS-1:0] expected;
   logic              wait_timeout;
   string             result;
+  logic [31:0]       fail_expected;
+  logic [31:0]       fail_register;
+  logic [31:0]       status;
+  logic [31:0]       bist_cycles;
 
   initial begin
     void'($value$plusargs("fault=%s", fault));
@@ -292,6 +384,38 @@ module tps_bist_fault_tb;
       $display("BENCH ERROR: bist_fail %b, expected %b", bist_fail, expected);
       errors = errors + 1;
     end
+
+    // registers read through the ingress
+    read_registers();
+    fail_expected = 32'(expected);
+    if (register_known[0] && register_known[1] && register_known[2]) begin
+      fail_register = register_value[0];
+      status = register_value[1];
+      bist_cycles = register_value[2];
+      $display("registers %s macro %0d: BIST_FAIL %h, STATUS %h, BIST_CYCLES %0d",
+               fault, target, fail_register, status, bist_cycles);
+      if (fail_register !== fail_expected) begin
+        $display("BENCH ERROR: BIST_FAIL reads %h, expected %h", fail_register, fail_expected);
+        errors = errors + 1;
+      end
+      if (status[5] !== 1'b1) begin
+        $display("BENCH ERROR: STATUS reads %h, BIST_DONE (bit 5) is not set", status);
+        errors = errors + 1;
+      end
+      if (status[6] !== (fail_expected != '0)) begin
+        $display("BENCH ERROR: STATUS reads %h, BIST_FAIL (bit 6) is %b, expected %b",
+                 status, status[6], fail_expected != '0);
+        errors = errors + 1;
+      end
+      if (^bist_cycles === 1'bx || bist_cycles == 0 || bist_cycles > BIST_LIMIT) begin
+        $display("BENCH ERROR: BIST_CYCLES reads %0d, expected 1 to %0d", bist_cycles, BIST_LIMIT);
+        errors = errors + 1;
+      end
+    end else begin
+      $display("BENCH ERROR: the registers were not all read back");
+      errors = errors + 1;
+    end
+
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -104,7 +104,7 @@ Open (each in signoff/pending with its figure):
 - Weaknesses: register copies are kept apart by `(* keep *)` or inversion;
   `scripts/check_clocks.tcl` uses the sign-off command's clock-arrival
   procedures, which are not a documented interface; the fault bench is not
-  part of sign-off coverage and no run reads a failing `BIST_FAIL` register;
+  part of sign-off coverage;
   the views check times the slow model only, against an ideal parent clock;
   the whitening unit bench's Icarus runs take about 8 minutes each; the
   rtl check's 212 undecided points rest on random runs only.
