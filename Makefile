@@ -56,13 +56,12 @@ signoff: flow-place flow-finish views
 
 # hand-off views into build/views: GDS, abstract LEF, netlist, SPEF, one Liberty a corner and the SDC of
 # each mode, which read the shared files beside them from the folder above
-# Each timing view is written in a session of its own, since with several corners loaded the fast view
-# takes the slow corner's clock-to-output.
+# Each timing view is written in a session of its own (flow/abstract.tcl), without the input drivers.
 VIEWS = build/views
 views:
 	mkdir -p $(VIEWS)
 	for corner in slow typical fast; do
-	  $(ORFS) do-generate_abstract CORNERS=$$corner
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner
 	  cp $(TPS_RESULTS)/tps_$$corner.lib $(VIEWS)/tps_$$corner.lib
 	done
 	cp $(TPS_RESULTS)/tps.lef $(TPS_RESULTS)/6_final.gds $(TPS_RESULTS)/6_final.v $(TPS_RESULTS)/6_final.spef $(VIEWS)/

@@ -13,8 +13,11 @@ Views
 
 ``make views`` writes the hand-off views into ``build/views`` from the final
 database of the flow (``TPS_WORK``). Each Liberty view is written in an
-OpenROAD session of its own corner, because with several corners loaded the
-fast view takes the slow corner's clock-to-output.
+OpenROAD session of its own corner (``flow/abstract.tcl``), because with
+several corners loaded the fast view takes the slow corner's clock-to-output.
+The views are written without the input drivers of the block's constraints,
+since the timing model would count a driving cell into every arc from that
+port, and the parent times its own drivers.
 
 ====================== ====================================================================
 File                   Contents
