@@ -37,10 +37,10 @@ flow-finish:
 	$(ORFS) do-gds
 
 # detailed routing, alone on the machine, with swap space beside memory when the machine is short of it
-# The router's peak follows the die rather than its thread count (47.6 GB at 8 threads, 36 GB at 4), so it
-# takes all but one core of the 15-core build machine.
+# At 14 threads the router kept up to 10 GB in swap beside 48 GB of memory and took 2 h 10 min, against
+# 1 h 30 min at 8 threads with 3.5 GB in swap (runs route-6 and route-4).
 TPS_ROUTE_MEMORY_GIB ?= 100
-TPS_ROUTE_THREADS ?= 14
+TPS_ROUTE_THREADS ?= 8
 flow-detail-route:
 	bash scripts/ensure_swap.sh $(TPS_ROUTE_MEMORY_GIB)
 	LD_PRELOAD=$(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2) $(ORFS) NUM_CORES=$(TPS_ROUTE_THREADS) do-5_2_route

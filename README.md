@@ -22,15 +22,16 @@ The RTL is frozen at commit 8c9aeda, with its core outline of 298.944 x
 runs give the layout figures. Run route-4 (runs/route-4.rst; place-5's
 synthesis, flow of commit 308e4a8) is the last one with a final database,
 GDS and sign-off results. Run route-5 (runs/route-5.rst; run place-6's
-synthesis that keeps flop names, flow of commit fe29618) had reached
-detailed routing when this revision landed; its rows are marked route-5 and
-name the stage. Bench, coverage and mutant figures come from sign-off's
+synthesis that keeps flop names, flow of commit fe29618) reached detailed
+routing, and run route-6 (runs/route-6.rst) repeated it from an empty build
+folder through detailed routing, with extracted parasitics before the ECO;
+their rows are marked route-5 or route-6 and name the stage. Bench, coverage and mutant figures come from sign-off's
 lock, design, bench, coverage and mutants checks, run on the frozen RTL and
 bench at commit b864cea (runs/signoff.csv holds the bench's figures).
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clock at SS 0.63 V 100 C, setup slack | 1.017 ns | route-4 final (extracted): -37.1 ps setup in func, hold -0.5 ps (open); route-5: +8.0 ps after the tree's repair, -7.3 ps (3 endpoints, TNS -13.2 ps) and no hold miss at global routing | route-4, route-5 |
+| clock at SS 0.63 V 100 C, setup slack | 1.017 ns | route-4 final (extracted): -37.1 ps setup in func, hold -0.5 ps (open); route-5: +8.0 ps after the tree's repair, -7.3 ps (3 endpoints, TNS -13.2 ps) and no hold miss at global routing; route-6 after detailed routing, extracted, before the ECO: -6.1 ps (2 endpoints, TNS -10.4 ps), hold +4.3 ps | route-4, route-5, route-6 |
 | placed worst setup slack | -51 ps after placement | -60.9 ps after placement (444 endpoints), +0.007 ps after the flow's setup repair (open by 10 ps before repair) | place-6 |
 | neighbor-vector interval x lanes | 36 cycles | 9 x 4 = 36 | bench, workload |
 | refresh, close accepted to factors complete | 2,400 cycles | 2,346 (worst, short UEs), the same from random power-up states | bench, shortue; tests/powerup |
@@ -75,14 +76,16 @@ the hand-off views target with its read-back check.
 
 Open (each in signoff/pending with its figure):
 
-- Run route-5 was in detailed routing when this revision landed; its ECO,
-  fill, final report, GDS, views and the whole sign-off run are still to
-  come. Its figures so far are in runs/route-5.rst.
+- Run route-6 (route-5's flow again from an empty build folder) finished
+  detailed routing with no violation; with extracted parasitics before the
+  ECO it reads -6.1 ps of setup (2 endpoints) and +4.3 ps of hold. Its ECO,
+  fill, final report, GDS, views and the whole sign-off run were still
+  running when this revision landed (runs/route-6.rst).
 - Setup at the slow corner: route-4's final database misses by 37.1 ps
   (extracted). Route-5 is at -7.3 ps with global-route parasitics; the
   post-route threshold-swap ECO follows detailed routing.
-- Slew: 17 pins over the limit on route-4's final database; route-5 has
-  none at global routing.
+- Slew: 17 pins over the limit on route-4's final database; route-6 has 7,
+  up to 3.96 ps over, after detailed routing and before the ECO.
 - Sign-off DRC fails on route-4's GDS where route-3's passed: 14 M2 wires
   or vias of the database are missing from the GDS, and corner-spacing and
   V1 enclosure markers appear; not yet traced (the GDS was streamed while
@@ -100,7 +103,8 @@ Open (each in signoff/pending with its figure):
   with an incremental route is written but off, since the router's first
   pass walks the whole die (36 GB at 10% of it after 6 minutes at 4 threads).
 - Detailed routing peaks at 47.8 GB at 8 threads, so a rebuild needs the swap
-  step's file on a 47 GB machine.
+  step's file on a 47 GB machine; at 14 threads it kept up to 10 GB in swap
+  and took 2 h 10 min (route-6), so it stays at 8.
 - Weaknesses: register copies are kept apart by `(* keep *)` or inversion;
   `scripts/check_clocks.tcl` uses the sign-off command's clock-arrival
   procedures, which are not a documented interface; the fault bench is not
