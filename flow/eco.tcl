@@ -7,13 +7,11 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 
 # extracted parasitics
-define_process_corner -ext_model_index 0 X
-proc eco_extract {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-  }
+# They come from a session of their own (flow/eco_extract.tcl). After extraction and a cell swap in one session,
+# the global router crashed reading wires (route-6's ECO, twice), so this session extracts only at its end,
+# after the database is written.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco_before.spef
 }
 
 proc eco_report {label} {
@@ -24,7 +22,6 @@ proc eco_report {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-eco_extract 5_2_route_eco_before
 eco_report "before repair, extracted"
 
 # threshold swaps
@@ -33,12 +30,76 @@ set widths [dict create]
 foreach inst [$block getInsts] {
   dict set widths [$inst getName] [list [[$inst getMaster] getName] [[$inst getMaster] getWidth]]
 }
-# The global router's callbacks follow every swap, so they run inside its incremental mode; the guides it
-# updates are not routed again.
-global_route -start_incremental
+# The swaps run outside the global router's incremental mode: at its end the router drops the wires of every net
+# it saw change, and route-6's ECO left 10 nets unrouted that way, a clock net among them.
 repair_timing -setup -sequence vt_swap -setup_margin $::env(TPS_ECO_SETUP_MARGIN) -skip_last_gasp \
   -repair_tns $::env(TNS_END_PERCENT) -verbose
-global_route -end_incremental
+
+# footprint-equal swaps that the resizer leaves out
+# The resizer's threshold swaps keep registers (the scan flops are on the don't-use list, since the scan swap
+# places them) and repair no slew. Route-6's two setup misses ran through SLVT logic only into LVT scan flops, and
+# its seven slew misses hung on LVT buffers, so the resizer swapped nothing. Each cell on a failing setup path and
+# each driver of a net with a slew miss moves to the SLVT flavour of its footprint.
+proc eco_faster {inst} {
+  set master [get_property $inst ref_name]
+  if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} faster]} {
+    return 0
+  }
+  replace_cell $inst [lindex [get_lib_cells */$faster] 0]
+  return 1
+}
+
+proc eco_setup_swaps {} {
+  set count 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![$pin is_top_level_port]} {
+        incr count [eco_faster [$pin instance]]
+      }
+    }
+  }
+  return $count
+}
+
+proc eco_slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set names {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line] -> name]} {
+      lappend names $name
+    }
+  }
+  if {[llength $names] != [sta::max_slew_violation_count]} {
+    utl::error FLW 942 "read [llength $names] slew misses of [sta::max_slew_violation_count] from:\n$text"
+  }
+  return $names
+}
+
+proc eco_slew_swaps {} {
+  set count 0
+  foreach name [eco_slew_pins] {
+    set net [get_nets -of_objects [get_pins $name]]
+    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+      incr count [eco_faster [$driver instance]]
+    }
+  }
+  return $count
+}
+
+set setup_swaps [eco_setup_swaps]
+puts "tps eco: $setup_swaps cells on failing setup paths swapped to SLVT"
+set slew_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  set count [eco_slew_swaps]
+  incr slew_swaps $count
+  if {$count == 0} {
+    break
+  }
+}
+puts "tps eco: $slew_swaps drivers of slew misses swapped to SLVT"
 set swapped 0
 foreach inst [$block getInsts] {
   lassign [dict get $widths [$inst getName]] master width
@@ -50,8 +111,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "tps eco: $swapped cells swapped to another threshold flavour"
-eco_extract 5_2_route_eco_swapped
-eco_report "after threshold swaps, extracted"
+eco_report "after threshold swaps, extracted wires"
 
 # sizing and buffering with an incremental route
 # Buffers and new sizes move cells, so the nets they touch are routed again. On this block the router's first
@@ -66,36 +126,60 @@ if {[env_var_exists_and_non_empty TPS_ECO_ROUTE] && $::env(TPS_ECO_ROUTE)} {
       lappend locked $inst
     }
   }
+  # Each cell's master, place and nets, to find what the repair changed: a resized or moved cell, and a pin
+  # swap or a buffer that moves a pin to another net.
+  proc eco_signature {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  }
   set before [dict create]
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set before [$inst getName] [eco_signature $inst]
   }
 
   # repair
+  # Nets that the repair changes get parasitics estimated from placement, and the others keep the extracted
+  # ones. With the global router's estimate the resizer looks for global routes that the routed database does
+  # not keep (RSZ-0074 on route-6's database).
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco_before.spef
+  }
   global_route -start_incremental
   repair_design -verbose
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
+  # The margins are the ECO's own, so that only the paths that the extraction left short are touched.
+  repair_timing -setup -setup_margin $::env(TPS_ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+  repair_timing -hold -hold_margin $::env(TPS_ECO_HOLD_MARGIN) -allow_setup_violations -verbose
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
 
   # wires of the nets that changed
-  # A net keeps its routing unless one of its cells is new, resized or moved.
+  # A net keeps its routing unless one of its cells is new, resized or moved, or one of its pins moved to
+  # another net; both the old and the new nets of such a cell are routed again.
   set touched [dict create]
   set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      continue
+    set now [eco_signature $inst]
+    if {[dict exists $before $name]} {
+      if {[dict get $before $name] eq $now} {
+        continue
+      }
+      set names [concat [lindex [dict get $before $name] 2] [lindex $now 2]]
+    } else {
+      set names [lindex $now 2]
     }
     incr changed
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
+    foreach net_name $names {
+      set net [$block findNet $net_name]
+      if {$net_name ne "" && $net ne "NULL" && ![$net isSpecial]} {
+        dict set touched $net_name $net
       }
     }
   }
@@ -105,20 +189,42 @@ if {[env_var_exists_and_non_empty TPS_ECO_ROUTE] && $::env(TPS_ECO_ROUTE)} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "tps eco: $changed cells new, resized or moved, [dict size $touched] nets to route again"
+  puts "tps eco: $changed cells new, resized, moved or connected anew, [dict size $touched] nets to route again"
+  # guides for the nets without wires
   global_route -end_incremental
 
   # detailed route of the changed nets
+  # the flow's own router arguments (detail_route.tcl)
   set arguments [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1]
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
     set arguments [concat $arguments $::env(DETAILED_ROUTE_ARGS)]
   }
   detailed_route {*}$arguments
-  if {![design_is_routed]} {
-    utl::error FLW 940 "nets are left unrouted after the ECO"
+  # Rerouted nets can break the antenna rule again, so repair and route again as the routing stage does.
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    detailed_route {*}$arguments
+    incr rounds
   }
 }
+if {![design_is_routed]} {
+  utl::error FLW 940 "nets are left unrouted after the ECO"
+}
 
-eco_extract 5_2_route_eco_after
-eco_report "after repair, extracted"
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_eco_after.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco_after.spef
+}
+eco_report "after repair, extracted"

@@ -11,7 +11,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(TPS_WORK) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(TPS_DONT_USE)'
 
-.PHONY: flow-synth flow-place flow-cts flow-finish flow-report flow-check flow-ci cell-count
+.PHONY: flow-synth flow-place flow-cts flow-finish flow-final flow-eco flow-detail-route flow-report flow-check flow-ci cell-count
 
 flow-synth:
 	$(ORFS) synth
@@ -32,6 +32,10 @@ flow-finish:
 	$(ORFS) do-5_1_grt
 	$(MAKE) -f flow/flow.mk flow-detail-route
 	$(MAKE) -f flow/flow.mk flow-eco
+	$(MAKE) -f flow/flow.mk flow-final
+
+# fill, the final report and the GDS from the ECO's database (5_2_route)
+flow-final:
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) do-finish
 	$(ORFS) do-gds
@@ -49,6 +53,7 @@ flow-detail-route:
 # post-route ECO: repair with extracted parasitics and an incremental route (5_2_route_routed to 5_2_route)
 flow-eco:
 	bash scripts/ensure_swap.sh $(TPS_ROUTE_MEMORY_GIB)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco_extract
 	LD_PRELOAD=$(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2) $(ORFS) NUM_CORES=$(TPS_ROUTE_THREADS) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
 
