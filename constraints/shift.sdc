@@ -38,3 +38,10 @@ set_input_delay {*}$outside -max 4000 [get_ports bist_start]
 set_input_delay {*}$outside -min 0 [get_ports bist_start]
 set_output_delay {*}$outside -max 4000 [get_ports {bist_done bist_fail[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {bist_done bist_fail[*]}]
+
+# bist_start is resampled by u_sync_bist in this mode too, so it is bounded rather than timed to clk, as in
+# the at-speed modes: its 4 ns outside delay plus one shift period to the first synchronizer stage. Without
+# this the first stage read a 50.8 ps hold miss from the pin in shift (route-6's final database), on a path
+# that the synchronizer exists to absorb.
+set_max_delay 14000 -ignore_clock_latency -from [get_ports bist_start]
+set_false_path -hold -from [get_ports bist_start]

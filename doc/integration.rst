@@ -64,9 +64,9 @@ registers, at a period of 1.017 ns (10 ns in shift). Minimum delays are 0 ps.
 Outputs are loaded with 4 fF, and the egress outputs with 10 fF. Inputs are
 driven by ``BUFx2_ASAP7_75t_R`` and ``clk`` by ``BUFx4_ASAP7_75t_R``.
 
-============== === ===== ===== ============ ============ ============ =====
-Port           Dir Side  Layer func         capture      bist         shift
-============== === ===== ===== ============ ============ ============ =====
+============== === ===== ===== ============ ============ ============ ===========
+Port           Dir Side  Layer func         capture      bist         shift      
+============== === ===== ===== ============ ============ ============ ===========
 ``clk``        in  south M5    1.017 ns     1.017 ns     1.017 ns     10 ns
 ``rst_n``      in  south M5    510 ps       510 ps       510 ps       4 ns
 ``in_valid``   in  west  M4    380 ps       380 ps       380 ps       4 ns
@@ -79,15 +79,16 @@ Port           Dir Side  Layer func         capture      bist         shift
 ``test_mode``  in  south M5    held 0       held 1       held 0       4 ns
 ``scan_in``    in  south M5    false path   false path   false path   4 ns
 ``scan_out``   out south M5    4 ns, MC 5   4 ns, MC 5   4 ns, MC 5   4 ns
-``bist_start`` in  south M5    5.017 ns max 5.017 ns max 5.017 ns max 4 ns
+``bist_start`` in  south M5    5.017 ns max 5.017 ns max 5.017 ns max 14 ns max
 ``bist_done``  out south M5    4 ns, MC 5   4 ns, MC 5   4 ns, MC 5   4 ns
 ``bist_fail``  out south M5    4 ns, MC 5   4 ns, MC 5   4 ns, MC 5   4 ns
-============== === ===== ===== ============ ============ ============ =====
+============== === ===== ===== ============ ============ ============ ===========
 
 "MC 5" is a setup multicycle of 5 with hold at the launching edge. These
 outputs change at most once a BIST run or only in capture, and stay stable
 until the tester strobes them. ``bist_start`` passes a two-flop synchronizer,
-so it is bounded by a maximum delay and has no hold check. ``rst_n`` gets the
+so it is bounded by a maximum delay (its 4 ns outside delay plus one period)
+and has no hold check, in shift too. ``rst_n`` gets the
 egress budget because the chip's reset controller is across the die.
 
 ``clk`` and ``rst_n`` are placed at the middle of the south edge, 0.96 um

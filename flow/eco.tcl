@@ -30,8 +30,14 @@ set widths [dict create]
 foreach inst [$block getInsts] {
   dict set widths [$inst getName] [list [[$inst getMaster] getName] [[$inst getMaster] getWidth]]
 }
-# The swaps run outside the global router's incremental mode: at its end the router drops the wires of every net
-# it saw change, and route-6's ECO left 10 nets unrouted that way, a clock net among them.
+# Without the route step the swaps run outside the global router's incremental mode: at its end the router
+# drops the wires of every net it saw change, and route-6's ECO left 10 nets unrouted that way, a clock net among
+# them. With the route step the router's incremental mode starts here, before any change, since starting it after
+# the swaps crashed in the router's net setup (route-6's ECO); the nets it drops are then routed again.
+set eco_route [expr {[env_var_exists_and_non_empty TPS_ECO_ROUTE] && $::env(TPS_ECO_ROUTE)}]
+if {$eco_route} {
+  global_route -start_incremental
+}
 repair_timing -setup -sequence vt_swap -setup_margin $::env(TPS_ECO_SETUP_MARGIN) -skip_last_gasp \
   -repair_tns $::env(TNS_END_PERCENT) -verbose
 
@@ -117,7 +123,7 @@ eco_report "after threshold swaps, extracted wires"
 # Buffers and new sizes move cells, so the nets they touch are routed again. On this block the router's first
 # pass still walks the whole die (36 GB at 10% of it after 6 minutes at 4 threads, on route-3's database), so
 # the step runs only when TPS_ECO_ROUTE is 1.
-if {[env_var_exists_and_non_empty TPS_ECO_ROUTE] && $::env(TPS_ECO_ROUTE)} {
+if {$eco_route} {
   # Only new and resized cells may move; the others are locked through legalization and placed again after.
   set locked {}
   foreach inst [$block getInsts] {
@@ -149,7 +155,6 @@ if {[env_var_exists_and_non_empty TPS_ECO_ROUTE] && $::env(TPS_ECO_ROUTE)} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco_before.spef
   }
-  global_route -start_incremental
   repair_design -verbose
   # The margins are the ECO's own, so that only the paths that the extraction left short are touched.
   repair_timing -setup -setup_margin $::env(TPS_ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
@@ -183,6 +188,50 @@ if {[env_var_exists_and_non_empty TPS_ECO_ROUTE] && $::env(TPS_ECO_ROUTE)} {
       }
     }
   }
+  # Neighbours of a changed cell are routed again too. Route-6's ECO stopped 40 minutes into detailed routing
+  # with DRT-1231 on a scan-enable pin of an untouched flop (u_ingress.queue_head[77]), whose access the new
+  # cells beside it had taken. Cells within TPS_ECO_NEIGHBOUR_UM of a changed cell lose their nets' wires.
+  # Not yet run to the end: the route-6 ECO ended at that error.
+  set reach [expr {round($::env(TPS_ECO_NEIGHBOUR_UM) * [$block getDbUnitsPerMicron])}]
+  set bin [expr {10 * $reach}]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    dict lappend bins "[expr {$x / $bin}],[expr {$y / $bin}]" $inst
+  }
+  set neighbours 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [eco_signature $inst]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+        if {![dict exists $bins "$bx,$by"]} {
+          continue
+        }
+        foreach other [dict get $bins "$bx,$by"] {
+          set obox [$other getBBox]
+          if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
+            continue
+          }
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+              dict set touched [$net getName] $net
+              incr neighbours
+            }
+          }
+        }
+      }
+    }
+  }
+  puts "tps eco: $neighbours nets of neighbouring cells to route again"
   foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
