@@ -77,3 +77,86 @@ number of hold cells (13,813 new ``HB4xp67`` against about 15,150 ``BUFx2``, cou
 database), since the repair puts at least one cell on each of the 14,265 failing endpoints, mostly scan
 inputs, and each ``HB4xp67`` is 40% wider. Global routing of this copy was stopped to leave the machine to
 detailed routing, so the flow keeps the ``HB`` cells barred; hold after routing passes without them.
+
+Post-route ECO, final database and GDS (this revision's flow)
+-------------------------------------------------------------
+
+The ECO of commit fe29618 swapped nothing: both failing paths ran through SLVT logic only, into LVT scan
+flops, which the resizer may not swap since the scan flops are on the don't-use list. ``flow/eco.tcl`` now
+swaps every cell on a failing setup path, and the driver of every net with a slew miss, to the SLVT flavour
+of the same footprint (commit c0cea2f)::
+
+    tps eco: before repair, extracted           worst slack max -6.1   min 4.3   tns max -10.4
+    tps eco: 2 cells on failing setup paths swapped to SLVT
+    tps eco: 1 drivers of slew misses swapped to SLVT
+    tps eco: after threshold swaps, extracted   worst slack max -1.8   min 4.3   tns max -1.9
+
+The two flops went from ``SDFHx1_ASAP7_75t_L`` to ``_SL`` (4.3 ps of setup time), and the driver of the
+scan-enable net took its five remaining slew pins from 3.96 to 1.28 ps over the limit; that net's wire, not
+its driver, sets the slew (98 ps at the driver, 321 ps 17 um away). The first try ran these swaps inside the
+global router's incremental mode, whose end dropped the wires of the 10 nets it saw change, a clock leaf net
+among them (counted on the written database), and the extraction after it read -3.7 ps; the swaps now run
+outside it.
+
+The fill, final report and GDS followed (``make -f flow/flow.mk flow-final``). Final report, SS, extracted:
+setup -1.81 ps (TNS -1.88 ps), 198,357 instances before fill, no net without wires.
+
+Sign-off on this final database
+-------------------------------
+
+Sign-off ran in four parallel parts with ``--only`` on the final database (``-D work=build/flow``), not as one
+whole run::
+
+    PASS  gatesim, size, equiv, rtl, structure, crossings
+    PASS  placement, grid, power, macros, corners, parasitics   N/A antenna (the kit has no antenna rules)
+    PASS  ir (the pending row tps:ir is removed)
+    OPEN  slack        setup -1.8 ps in func, capture and bist at SS (2 of 51,702 endpoints);
+                       hold -50.8 ps in shift, bist_start into u_sync_bist.stage_1 (1 endpoint)
+    OPEN  electrical   5 slew pins at FF, up to 1.3 ps over; 16 scan_out ports driven by their chain-end
+                       gate with no port buffer
+    FAIL  routing      Min_Area M2 42,125 and M3 2,490; Corner_Spacing M2 1,582, M3 13,723, M4 2,405,
+                       M5 103, M6 6; a few end-of-line and spacing markers on M3 and M4.
+                       "note: no wire has a patch: extract_parasitics drops them, so write the database
+                       and the DEF before it"
+    FAIL  lvs          gds/wires: 26 wires, vias or pins of the database missing from the GDS (M2)
+    OPEN  drc          V1.M2.EN.2 38,588, M3.S.6 3,149, M2.S.6 431, V1.S.3 22, M4.S.2 2, M2.S.2 1,
+                       gds/wires 26, on 124 of 620 windows
+
+The own scripts on the same database: ``check_clocks`` passes (register skew 59.0 ps slow and 40.8 ps fast,
+port registers within 35.5 ps of the mean), ``check_layout`` passes (54.6% starting and 58.0% final
+utilization, SLVT 6.2% of cells, 16 chains of 1,579 or 1,580 flops) and ``scan_shift`` passes.
+
+Cause of the routing, DRC and LVS failures
+------------------------------------------
+
+Sign-off's router check names it: the database has no patches. The router's patches mend minimum area and
+notches, and OpenRCX drops them. The ECO of route-4 onwards extracted in the session that then wrote
+``5_2_route.odb``, so every database since route-4 lost its patches before the GDS, which explains why route-3's
+GDS, written before that ECO existed, passed. The missing shapes that the LVS check lists are the short M2
+end segments with a zero extension that the router writes beside a via (for instance ``( 70680 * ) ( 70677 * 0 )``
+in ``6_final.def``), and the stacked V1 and V2 pads without an M2 patch are the V1 enclosure markers. The
+ECO of commit c0cea2f extracts in a session of its own and, in its repair session, writes the database before
+it extracts. A rerun of that ECO and the fill, report and GDS on the same routed database was started to
+confirm.
+
+The shift hold miss is the path from ``bist_start`` into the first synchronizer stage, which the at-speed
+SDC already leave without a hold check; ``constraints/shift.sdc`` now does the same (commit 401fadd), and
+the timing check was started again.
+
+The ECO's sizing and routing step
+---------------------------------
+
+Four tries of the step (``TPS_ECO_ROUTE=1``) on the same database ended before a routed result:
+
+1. ``repair_design`` stopped with RSZ-0074 (no global route for a net): the routed database keeps no global
+   routes. The repair now estimates changed nets from placement and keeps the extracted parasitics elsewhere.
+2. A full ``global_route`` to make them routed 10 nets only (it skips nets with wires), and the next one,
+   after the repair, crashed in the router's obstruction setup while reading wires.
+3. ``global_route -start_incremental`` after an extraction and a swap in the same session crashed in the
+   router's net setup. The extraction moved to its own session and the incremental mode now starts before
+   any change.
+4. The repair then inserted 1 buffer for slew and 5 for setup, resized 1 cell and swapped pins on 3 (81
+   cells changed, 225 nets to route again, +6.3 ps by its estimate), and detailed routing ran 40 minutes
+   into its first pass before DRT-1231: ``Pin u_ingress.queue_head[77]$_DFFE_PP_/SE does not have access
+   point``, on a flop beside the new cells. The nets of cells within 1 um of a changed cell are now routed
+   again too (commit 401fadd); that fifth try was running when this record landed.
