@@ -174,9 +174,10 @@ kept.
 
 Each macro's March takes 10 cycles a word. The results below come from the
 bench's ``bist`` run on the RTL (frozen RTL of commit 8c9aeda) and on the
-final netlist of run route-4 (sign-off's gate-level run, seed 1), which both
-read every fail bit clear, with a whole run of 4,503 cycles including the
-drain.
+final netlist of run route-6 (sign-off's gate-level run, ``bist`` test with
+all-ones data), which both read every fail bit clear, with a whole run of
+4,503 cycles including the drain on the RTL. The gate-level run prints each
+macro's cycles and result (``bist macro N cycles C result pass``).
 
 =========================== ====================== ======== ======== ======== =========
 Instance                    Type                   Elements Cycles   RTL      Netlist

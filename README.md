@@ -10,45 +10,45 @@ wideband goes to the uplink scheduler. The block is flat in ASAP7 at
 983.04 MHz with 4 accumulation lanes and 15 SRAM macros, memory BIST and
 scan. It is not signed off.
 
-![routed layout, run route-4: signal wires by layer, macros at the north and south edges](runs/route-4.png)
+![routed layout, run route-6: signal wires by layer, macros at the north and south edges](runs/route-6.png)
 
-The picture is the routed database of run route-4, the frozen RTL at its
+The picture is the routed database of run route-6, the frozen RTL at its
 frozen outline, from the flow's final report.
 
 ## Targets
 
 The RTL is frozen at commit 8c9aeda, with its core outline of 298.944 x
-187.920 um (die 303.264 x 192.240 um, 58,299.5 um2) from run place-5. Two
-runs give the layout figures. Run route-4 (runs/route-4.rst; place-5's
-synthesis, flow of commit 308e4a8) is the last one with a final database,
-GDS and sign-off results. Run route-5 (runs/route-5.rst; run place-6's
-synthesis that keeps flop names, flow of commit fe29618) reached detailed
-routing, and run route-6 (runs/route-6.rst) repeated it from an empty build
-folder through detailed routing, with extracted parasitics before the ECO;
-their rows are marked route-5 or route-6 and name the stage. Bench, coverage and mutant figures come from sign-off's
-lock, design, bench, coverage and mutants checks, run on the frozen RTL and
-bench at commit b864cea (runs/signoff.csv holds the bench's figures).
+187.920 um (die 303.264 x 192.240 um, 58,299.5 um2) from run place-5. The
+layout figures come from run route-6 (runs/route-6.rst): place-6's
+synthesis that keeps flop names, the flow of commit fe29618 through
+detailed routing and the post-route ECO of commit c0cea2f, then fill, final
+report and GDS. Sign-off judged that final database in four `--only` parts
+(not one whole run); the figures below were read at commit 0c3eafd. Rows
+marked route-4 or route-5 are older runs of the same RTL. Bench, coverage
+and mutant figures come from sign-off's lock, design, bench, coverage and
+mutants checks, run on the frozen RTL and bench at commit b864cea
+(runs/signoff.csv holds the bench's figures).
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clock at SS 0.63 V 100 C, setup slack | 1.017 ns | route-4 final (extracted): -37.1 ps setup in func, hold -0.5 ps (open); route-5: +8.0 ps after the tree's repair, -7.3 ps (3 endpoints, TNS -13.2 ps) and no hold miss at global routing; route-6 after detailed routing, extracted, before the ECO: -6.1 ps (2 endpoints, TNS -10.4 ps), hold +4.3 ps | route-4, route-5, route-6 |
+| clock at SS 0.63 V 100 C, setup slack | 1.017 ns | route-6 final, sign-off (extracted): -1.8 ps in func, capture and bist (2 of 51,702 endpoints), after the ECO's swaps from -6.1 ps (open); hold +4.3 ps in func, -50.8 ps in shift on bist_start into its synchronizer, now excepted as in the at-speed modes (rerun open) | route-6, sign-off slack |
 | placed worst setup slack | -51 ps after placement | -60.9 ps after placement (444 endpoints), +0.007 ps after the flow's setup repair (open by 10 ps before repair) | place-6 |
 | neighbor-vector interval x lanes | 36 cycles | 9 x 4 = 36 | bench, workload |
 | refresh, close accepted to factors complete | 2,400 cycles | 2,346 (worst, short UEs), the same from random power-up states | bench, shortue; tests/powerup |
 | report latency, last column to last word | 2,000 cycles | 1,616 (worst, short UEs) | bench, shortue |
-| BIST, all 15 macros | 20,000 cycles | 4,503 start to done, March 1,280 (two-port) and 2,560 (single-port), every macro passing on the RTL, on route-4's final netlist and on route-5's tree netlist | bench and gate-level bench, bist |
+| BIST, all 15 macros | 20,000 cycles | 4,503 start to done, March 1,280 (two-port) and 2,560 (single-port), every macro passing on the RTL, on route-4's final netlist, and in sign-off's gate-level run on route-6's final netlist | bench and gate-level bench, bist |
 | synthesized cells | 510,000 (1.5 x 340,000) | 171,579 flat with flop names kept; sign-off's count without buffers and ties 159,850 | place-6, sign-off size on route-5's tree netlist |
-| placed cells | about 170,000 (corrected estimate) | 198,630 instances after routing, fill aside | route-4 |
-| outline | 1.6:1 at 54% starting utilization, die 58,299 to 58,300 um2 | core 298.944 x 187.920 um; 54.8% at the floorplan and 58% at global routing (route-5); 54.0% start, 57.7% final (route-4) | place-6, route-5, route-4 |
-| clock skew | 80 ps | route-4 final, extracted: 64.3 ps slow, 47.3 ps fast; route-5 tree, placement parasitics: 48.8 ps slow, 35.4 ps fast | scripts/check_clocks.tcl |
-| port registers against the mean clock arrival | 40 ps | within 24.0 ps (route-4 final), 20.4 ps (route-5 tree) | scripts/check_clocks.tcl |
-| SLVT share | 25% | 7.2% of cells (6.3% of area) | route-4, scripts/check_layout.tcl |
-| slew, capacitance, fanout | none over | route-4 final: 17 slew pins (open); route-5 at global routing: none, with repair aiming 20% under the limits | route-4, route-5 |
+| placed cells | about 170,000 (corrected estimate) | 198,357 instances after routing, fill aside | route-6 |
+| outline | 1.6:1 at 54% starting utilization, die 58,299 to 58,300 um2 | core 298.944 x 187.920 um; 54.6% start, 58.0% final (route-6) | route-6, scripts/check_layout.tcl |
+| clock skew | 80 ps | route-6 final, extracted: 59.0 ps slow, 40.8 ps fast | scripts/check_clocks.tcl |
+| port registers against the mean clock arrival | 40 ps | within 35.5 ps slow, 24.2 ps fast (route-6 final) | scripts/check_clocks.tcl |
+| SLVT share | 25% | 6.2% of cells (5.5% of area) | route-6, scripts/check_layout.tcl |
+| slew, capacitance, fanout | none over | route-6 final: 5 slew pins at FF on one scan-enable net, up to 1.3 ps over (open); 16 `scan_out` ports with no port buffer (open) | route-6, sign-off electrical |
 | idle power against full load | 15% | busy window 216.24 mW; idle window not yet run (open) | route-4, scripts/check_idle_power.sh |
-| static IR drop | 3% | not yet judged (open) | |
-| DRC and LVS | clean | route-4: 0 detailed-routing violations, but sign-off DRC fails on its GDS (14 M2 shapes missing, 41,673 markers in 5 rules on 124 windows; open, untraced); LVS not yet judged | route-4, sign-off |
-| match with the RTL | proved, or random runs where undecided | tree's netlist of route-5: all items pass, 25,458 of 25,670 next states and 1,906 of 1,906 macro inputs proved, 212 points on 64 random runs with 0 differences (route-4: 7,890 next states different) | sign-off rtl, route-5 |
-| scan chains | at most 16, within 10% | route-5: 16 chains of 1,579 or 1,580 flops, each ending in a `test_mode` gate, shift simulation passes on the tree's database; route-4: the same on its final netlist (1,553 or 1,554) | scripts/scan_shift.sh |
+| static IR drop | 3% | passes on route-6's final database | sign-off ir, route-6 |
+| DRC and LVS | clean | route-6: 0 detailed-routing violations, but the router check, DRC and LVS fail because the ECO's extraction dropped the router's patches before the database was written (42,125 M2 minimum-area markers, 26 M2 shapes missing from the GDS); the ECO now writes first, rerun open | route-6, sign-off routing, drc, lvs |
+| match with the RTL | proved, or random runs where undecided | route-6 final netlist: rtl and equiv pass | sign-off rtl, equiv, route-6 |
+| scan chains | at most 16, within 10% | route-6 final: 16 chains of 1,579 or 1,580 flops, each ending in a `test_mode` gate; shift simulation passes | scripts/check_layout.tcl, scripts/scan_shift.sh |
 | coverage | 90% of lines and branches | 99.9% of lines and 99.9% of branches, 11 exclusions with reasons | signoff coverage, b864cea |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants, b864cea |
 | TPMI agreement with a float reference | | 94.4% subband, 95.5% wideband over 400 scenarios | runs/width_study.md |
@@ -64,47 +64,48 @@ whose nine runs pass against the model's cases on the RTL and on the final
 netlist, with coverage and mutants in CI; the four-state run and the random
 power-up runs; the BIST fault bench (a coupling fault in a two-port macro and
 a stuck-at fault in a single-port macro each set only that macro's fail
-bit); the clock tree with the macros on the register tree, the gates' trees
-balanced, early leaves delayed, and the scan chains stitched again in leaf
-order with a `test_mode` gate at each chain end; a synthesis that keeps
-flop names, under which the comparison with the RTL, equivalence, size,
-structure, crossings and the gate-level bench pass (run route-5, on the
-tree's netlist); the frozen design through detailed routing, the
-threshold-swap ECO and GDS (run route-4); register skew, port arrival,
-utilization, SLVT share, chains and scan shift on route-4's final database;
-the hand-off views target with its read-back check.
+bit, read back through BIST_FAIL, STATUS and BIST_CYCLES); the clock tree
+with the macros on the register tree, the gates' trees balanced, early
+leaves delayed, and the scan chains stitched again in leaf order with a
+`test_mode` gate at each chain end; a synthesis that keeps flop names. On
+route-6's final database: the comparison with the RTL, equivalence, size,
+structure, crossings and the gate-level bench (every macro passing BIST);
+placement, grid, power, macros, corners, parasitics and static IR drop;
+register skew, port arrival, utilization, SLVT share, chains and scan shift
+(own scripts). The hand-off views target with its read-back check.
 
 Open (each in signoff/pending with its figure):
 
-- Run route-6 (route-5's flow again from an empty build folder) finished
-  detailed routing with no violation; with extracted parasitics before the
-  ECO it reads -6.1 ps of setup (2 endpoints) and +4.3 ps of hold. Its ECO,
-  fill, final report, GDS, views and the whole sign-off run were still
-  running when this revision landed (runs/route-6.rst).
-- Setup at the slow corner: route-4's final database misses by 37.1 ps
-  (extracted). Route-5 is at -7.3 ps with global-route parasitics; the
-  post-route threshold-swap ECO follows detailed routing.
-- Slew: 17 pins over the limit on route-4's final database; route-6 has 7,
-  up to 3.96 ps over, after detailed routing and before the ECO.
-- Sign-off DRC fails on route-4's GDS where route-3's passed: 14 M2 wires
-  or vias of the database are missing from the GDS, and corner-spacing and
-  V1 enclosure markers appear; not yet traced (the GDS was streamed while
-  the final report still ran).
+- Setup misses by 1.8 ps at the slow corner on two MAC-sum endpoints of the
+  whitening solve whose logic is all SLVT already; the ECO's sizing and
+  routing step that would mend it (+6.3 ps by its estimate) has not yet
+  finished a run: its fourth try stopped at DRT-1231 40 minutes into
+  detailed routing, and a fifth, which also reroutes the nets of cells
+  beside the changed ones, was running when this revision landed.
+- Router check, DRC and LVS fail on route-6's GDS: the ECO since route-4
+  extracted parasitics before writing its database, and OpenRCX drops the
+  router's patches (42,125 M2 minimum-area markers, 38,588 V1 enclosure
+  markers, 26 M2 shapes missing from the GDS). The ECO of commit c0cea2f
+  writes first; its rerun was still running when this revision landed.
+- Slew: 5 pins at the fast corner, up to 1.3 ps over, on one scan-enable
+  net whose wire sets the slew; and the 16 `scan_out` ports have no port
+  buffer after their chain-end gate (sign-off electrical).
+- Shift hold on `bist_start` into its synchronizer (-50.8 ps) is now
+  excepted as in the at-speed modes (constraints/shift.sdc); the timing
+  check on it was still running.
+- Idle power against full load: the busy and idle runs were still running.
 - No whole sign-off run has finished on a final database since route-3, so
   runs/signoff.csv holds only the bench's figures, and tps:record stays
   open.
-- Idle power against full load and static IR drop are not yet measured on
-  a final netlist.
 - The placed worst slack misses the -51 ps bar by 10 ps before the flow's
   repair (place-6).
 - The release run from a clean checkout (`make signoff`), `--release` and
-  the v1.0 tag have not been made.
-- The post-route ECO runs threshold swaps only. Its sizing and buffering step
-  with an incremental route is written but off, since the router's first
-  pass walks the whole die (36 GB at 10% of it after 6 minutes at 4 threads).
+  the v1.0 tag have not been made; `make views` has not yet run on a final
+  database of the current flow.
 - Detailed routing peaks at 47.8 GB at 8 threads, so a rebuild needs the swap
   step's file on a 47 GB machine; at 14 threads it kept up to 10 GB in swap
-  and took 2 h 10 min (route-6), so it stays at 8.
+  and took 2 h 10 min (route-6), so it stays at 8. From an empty build
+  folder the flow takes about 8 hours to GDS.
 - Weaknesses: register copies are kept apart by `(* keep *)` or inversion;
   `scripts/check_clocks.tcl` uses the sign-off command's clock-arrival
   procedures, which are not a documented interface; the fault bench is not
@@ -150,6 +151,6 @@ says so in its log. CI never routes.
 | `make cases` | regenerates tests/cases from the model |
 | `make -f flow/flow.mk flow-place` | synthesis, floorplan and placement into build/flow |
 | `make cell-count` | cell count by unit into runs/cell_count.md |
-| `make -f flow/flow.mk flow-finish TPS_WORK=...` | clock tree, global routing with repair, detailed routing (8 threads, with the swap step), the threshold-swap ECO (`flow-eco`; sizing and buffering with an incremental route behind `TPS_ECO_ROUTE=1`), fill, final report and GDS from a placed database |
+| `make -f flow/flow.mk flow-finish TPS_WORK=...` | clock tree, global routing with repair, detailed routing (8 threads, with the swap step), the post-route ECO (`flow-eco`: extraction in its own session, then SLVT swaps of failing setup paths and slew drivers; sizing and buffering with an incremental route behind `TPS_ECO_ROUTE=1`, not yet run to the end), then `flow-final`: fill, final report and GDS |
 | `make signoff` | the level from a clean checkout to GDS with the ECO, then `signoff run --record` and the own checks (outside CI) |
 | `make views` | hand-off views into build/views (GDS, abstract LEF, Liberty for each corner in a session of its own, netlist, SPEF, the SDC of each mode), read back by `scripts/check_views.sh` |
