@@ -160,3 +160,16 @@ Four tries of the step (``TPS_ECO_ROUTE=1``) on the same database ended before a
    into its first pass before DRT-1231: ``Pin u_ingress.queue_head[77]$_DFFE_PP_/SE does not have access
    point``, on a flop beside the new cells. The nets of cells within 1 um of a changed cell are now routed
    again too (commit 401fadd); that fifth try was running when this record landed.
+
+Idle power
+----------
+
+``scripts/check_idle_power.sh`` ran sign-off's power check over the workload's busy and idle windows on the
+final database. Sign-off's report now gives each figure as an object with its value, which the script read
+as a number and stopped on; it now reads either form, and fails on a figure that is neither (seen once with
+a figure set to a string)::
+
+    check_idle_power: busy window 21770 ns, total 216.472 mW, macros 139.985 mW, standard cells 76.487 mW
+    check_idle_power: idle window 5085 ns, total 110.537 mW, macros 100.804 mW, standard cells 9.733 mW
+    check_idle_power: idle standard-cell power 12.7% of full load against at most 15%
+    check_idle_power: PASS

@@ -44,8 +44,8 @@ if [ $reuse -eq 0 ]; then
 fi
 
 # standard-cell power
-# Macro power is what Liberty and the fixed per-macro figures give, the same in both windows, so it is
-# taken out before the two are compared.
+# Macro power comes from Liberty and the fixed per-macro figures, not from the cells' activity, so each
+# window's macro power is taken out before the two are compared.
 python3 - "$out/busy/report.json" "$out/idle/report.json" "$limit_pct" <<'EOF'
 import json
 import sys
@@ -67,7 +67,14 @@ def cell_power(path, window):
             if item.get("status") != "pass":
                 print(f"check_idle_power: {window} {item.get('name')}: {item.get('text')}")
         return None
-    figures = check.get("figures", {})
+    # Each figure is a number or, in sign-off's newer reports, an object with its value.
+    figures = {}
+    for name, figure in check.get("figures", {}).items():
+        value = figure.get("value") if isinstance(figure, dict) else figure
+        if not isinstance(value, (int, float)):
+            print(f"check_idle_power: FAIL figure {name} in {path} is not a number: {figure!r}")
+            return None
+        figures[name] = value
     missing = [name for name in ("power_mw", "macro_power_mw", "workload_ns") if name not in figures]
     if missing:
         print(f"check_idle_power: FAIL {path} has no {', '.join(missing)}")
