@@ -146,7 +146,7 @@ the timing check was started again.
 The ECO's sizing and routing step
 ---------------------------------
 
-Four tries of the step (``TPS_ECO_ROUTE=1``) on the same database ended before a routed result:
+Five tries of the step (``TPS_ECO_ROUTE=1``) on the same database ended before a routed result:
 
 1. ``repair_design`` stopped with RSZ-0074 (no global route for a net): the routed database keeps no global
    routes. The repair now estimates changed nets from placement and keeps the extracted parasitics elsewhere.
@@ -159,7 +159,12 @@ Four tries of the step (``TPS_ECO_ROUTE=1``) on the same database ended before a
    cells changed, 225 nets to route again, +6.3 ps by its estimate), and detailed routing ran 40 minutes
    into its first pass before DRT-1231: ``Pin u_ingress.queue_head[77]$_DFFE_PP_/SE does not have access
    point``, on a flop beside the new cells. The nets of cells within 1 um of a changed cell are now routed
-   again too (commit 401fadd); that fifth try was running when this record landed.
+   again too (commit 401fadd).
+5. With 1,282 neighbouring nets added (1,507 nets to route again) the router stopped with the same DRT-1231 on
+   the same pin, 19 minutes into its first pass (50% of the die, 1,095 violations at that point). So the
+   pin's access is lost to the cells next to it, not to its own wires. The ECO's ``detailed_placement`` runs
+   without the placement padding that the flow gives it before global routing, so the new buffers may abut
+   the flop (at 50.652, 147.420 um); that is the next thing to check. The step stays off by default.
 
 Idle power
 ----------
@@ -173,3 +178,11 @@ a figure set to a string)::
     check_idle_power: idle window 5085 ns, total 110.537 mW, macros 100.804 mW, standard cells 9.733 mW
     check_idle_power: idle standard-cell power 12.7% of full load against at most 15%
     check_idle_power: PASS
+
+ECO rerun with the database written before extraction
+-----------------------------------------------------
+
+The ECO of commit c0cea2f and ``flow-final`` ran again on the same routed database in a folder of their own
+(``build/flow_a4``). The ECO's figures are unchanged (-1.8 ps, TNS -1.9 ps, hold +4.3 ps, the same 5 slew
+pins), and the final report reads -1.81 ps as before. The DEF now keeps the router's patches: 307,385
+``RECT`` patches in the nets of ``6_final.def``, against none in the first final database.

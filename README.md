@@ -77,11 +77,11 @@ idle power at 12.7% of full load (own scripts). The hand-off views target with i
 Open (each in signoff/pending with its figure):
 
 - Setup misses by 1.8 ps at the slow corner on two MAC-sum endpoints of the
-  whitening solve whose logic is all SLVT already; the ECO's sizing and
-  routing step that would mend it (+6.3 ps by its estimate) has not yet
-  finished a run: its fourth try stopped at DRT-1231 40 minutes into
-  detailed routing, and a fifth, which also reroutes the nets of cells
-  beside the changed ones, was running when this revision landed.
+  whitening solve whose logic is all SLVT already. The ECO's sizing and
+  routing step mends it by its own estimate (+6.3 ps with 5 buffers, 1
+  resize and 3 pin swaps), but none of its five tries has finished: the last
+  two stopped with DRT-1231 on a pin beside the new cells, 20 to 40 minutes
+  into detailed routing (runs/route-6.rst).
 - Router check, DRC and LVS fail on route-6's GDS: the ECO since route-4
   extracted parasitics before writing its database, and OpenRCX drops the
   router's patches (42,125 M2 minimum-area markers, 38,588 V1 enclosure
