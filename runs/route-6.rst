@@ -186,3 +186,20 @@ The ECO of commit c0cea2f and ``flow-final`` ran again on the same routed databa
 (``build/flow_a4``). The ECO's figures are unchanged (-1.8 ps, TNS -1.9 ps, hold +4.3 ps, the same 5 slew
 pins), and the final report reads -1.81 ps as before. The DEF now keeps the router's patches: 307,385
 ``RECT`` patches in the nets of ``6_final.def``, against none in the first final database.
+
+On the rerun's GDS, sign-off's LVS passes (``--only drc,lvs``; 7 of 8 items, the eighth asking for the
+pending row to go): the 26 missing M2 shapes are back, so the tps:lvs row is removed.
+
+Hand-off views
+--------------
+
+``make views TPS_WORK=build/flow_a4`` wrote the views from the rerun's final database, each Liberty view in
+a session of its own corner from ``6_final.sdc`` less its 215 ``set_driving_cell`` commands, and
+``scripts/check_views.sh`` read them back::
+
+    pins: lef 313 signal and 2 supply, netlist 313, gds 315 labels, liberty slow 313, liberty typical 313, liberty fast 313
+    budget: in_* setup, 194 ports, worst slack 243.4 ps at in_valid
+    budget: in_* hold, 194 ports, worst slack 180.7 ps at in_data[68]
+    budget: out_* setup, 66 ports, worst slack 140.1 ps at out_ready
+    budget: out_* hold, 66 ports, worst slack 156.7 ps at out_data[25]
+    PASS check_views: /work/main/build/views

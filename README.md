@@ -46,7 +46,7 @@ mutants checks, run on the frozen RTL and bench at commit b864cea
 | slew, capacitance, fanout | none over | route-6 final: 5 slew pins at FF on one scan-enable net, up to 1.3 ps over (open); 16 `scan_out` ports with no port buffer (open) | route-6, sign-off electrical |
 | idle power against full load | 15% | 12.7%: standard cells 9.73 mW idle against 76.49 mW busy (macros taken out: 100.8 and 140.0 mW) | route-6 final, scripts/check_idle_power.sh |
 | static IR drop | 3% | passes on route-6's final database | sign-off ir, route-6 |
-| DRC and LVS | clean | route-6: 0 detailed-routing violations, but the router check, DRC and LVS fail because the ECO's extraction dropped the router's patches before the database was written (42,125 M2 minimum-area markers, 26 M2 shapes missing from the GDS); the ECO now writes first, rerun open | route-6, sign-off routing, drc, lvs |
+| DRC and LVS | clean | route-6, ECO rerun that writes its database before extracting: LVS passes; DRC and the router check on it were running (open). The first final database failed both, since the ECO's extraction had dropped the router's patches | route-6, sign-off drc, lvs, routing |
 | match with the RTL | proved, or random runs where undecided | route-6 final netlist: rtl and equiv pass | sign-off rtl, equiv, route-6 |
 | scan chains | at most 16, within 10% | route-6 final: 16 chains of 1,579 or 1,580 flops, each ending in a `test_mode` gate; shift simulation passes | scripts/check_layout.tcl, scripts/scan_shift.sh |
 | coverage | 90% of lines and branches | 99.9% of lines and 99.9% of branches, 11 exclusions with reasons | signoff coverage, b864cea |
@@ -72,7 +72,9 @@ route-6's final database: the comparison with the RTL, equivalence, size,
 structure, crossings and the gate-level bench (every macro passing BIST);
 placement, grid, power, macros, corners, parasitics and static IR drop;
 register skew, port arrival, utilization, SLVT share, chains, scan shift and
-idle power at 12.7% of full load (own scripts). The hand-off views target with its read-back check.
+idle power at 12.7% of full load (own scripts); LVS on the rerun's GDS; the hand-off views from the rerun's
+final database, read back by `scripts/check_views.sh` (pins agree in LEF,
+Liberty, netlist and GDS, port budgets met by 140 ps or more).
 
 Open (each in signoff/pending with its figure):
 
@@ -82,11 +84,12 @@ Open (each in signoff/pending with its figure):
   resize and 3 pin swaps), but none of its five tries has finished: the last
   two stopped with DRT-1231 on a pin beside the new cells, 20 to 40 minutes
   into detailed routing (runs/route-6.rst).
-- Router check, DRC and LVS fail on route-6's GDS: the ECO since route-4
-  extracted parasitics before writing its database, and OpenRCX drops the
-  router's patches (42,125 M2 minimum-area markers, 38,588 V1 enclosure
-  markers, 26 M2 shapes missing from the GDS). The ECO of commit c0cea2f
-  writes first; its rerun was still running when this revision landed.
+- Router check and DRC: they failed on route-6's first GDS because the ECO
+  since route-4 extracted parasitics before writing its database, and
+  OpenRCX drops the router's patches (42,125 M2 minimum-area markers, 38,588
+  V1 enclosure markers). The ECO of commit c0cea2f writes first; on its
+  rerun the DEF keeps 307,385 patches and LVS passes, while DRC and the
+  router check were still running when this revision landed.
 - Slew: 5 pins at the fast corner, up to 1.3 ps over, on one scan-enable
   net whose wire sets the slew; and the 16 `scan_out` ports have no port
   buffer after their chain-end gate (sign-off electrical).
@@ -99,8 +102,7 @@ Open (each in signoff/pending with its figure):
 - The placed worst slack misses the -51 ps bar by 10 ps before the flow's
   repair (place-6).
 - The release run from a clean checkout (`make signoff`), `--release` and
-  the v1.0 tag have not been made; `make views` has not yet run on a final
-  database of the current flow.
+  the v1.0 tag have not been made.
 - Detailed routing peaks at 47.8 GB at 8 threads, so a rebuild needs the swap
   step's file on a 47 GB machine; at 14 threads it kept up to 10 GB in swap
   and took 2 h 10 min (route-6), so it stays at 8. From an empty build
