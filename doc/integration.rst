@@ -96,7 +96,8 @@ apart, beside the root of the clock tree. Scan chain ``i`` has its
 ``scan_in`` and ``scan_out`` pins 0.96 um apart at the middle of the i-th
 sixteenth of the south edge. The pin placer spreads the ingress pins over the
 west edge, the egress pins over the east edge and the other test pins over the
-south edge. The layers above are those of the abstract of run route-4.
+south edge. The layers above are those of the abstract of run route-6 (260
+pins on M4, 53 on M5, the two supplies on M9).
 
 Clock and reset
 ---------------
@@ -104,8 +105,8 @@ Clock and reset
 ``clk`` is the only clock, at 983.04 MHz (1.017 ns) in functional, capture and
 BIST modes and at up to 100 MHz in scan shift. The block's tree is built to
 80 ps of register skew. Its insertion delay is given by the clock tree path
-arcs of each Liberty view (373 ps to 459 ps at the slow corner in run
-route-4), and the chip tree must balance the block's ``clk`` pin with that
+arcs of each Liberty view (375 ps to 449 ps on the rising edge at the slow
+corner in run route-6), and the chip tree must balance the block's ``clk`` pin with that
 insertion.
 
 ``rst_n`` is synchronous and active low. It must be held low for at least 8
@@ -195,7 +196,7 @@ Keep-outs
 The LEF obstructs M1 to M9 over the whole outline, so the chip must route no
 signal over the block. The frozen core is 298.944 um by 187.920 um with a
 2.16 um margin on every side, so the die is 303.264 um by 192.240 um, the
-outline of the abstract of run route-4. Inside the block, macros have a 1 um halo that is kept free of rows and of the
+outline of the abstract of run route-6. Inside the block, macros have a 1 um halo that is kept free of rows and of the
 core grid, facing macros are 12.096 um apart for their pin channel, and gaps
 between back-to-back macros narrower than that carry a placement blockage. No
 chip-level halo is needed beyond the outline, because every pin is on the
