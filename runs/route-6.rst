@@ -203,3 +203,12 @@ a session of its own corner from ``6_final.sdc`` less its 215 ``set_driving_cell
     budget: out_* setup, 66 ports, worst slack 140.1 ps at out_ready
     budget: out_* hold, 66 ports, worst slack 156.7 ps at out_data[25]
     PASS check_views: /work/main/build/views
+
+On the same GDS sign-off's DRC passes too (124 of 620 windows; 3 of 4 items, the fourth asking for the
+pending row to go), so the tps:drc row is removed: the markers of route-4 and of the first final database
+were the patches that the ECO's extraction had dropped.
+
+The timing checks ran again with the new ``constraints/shift.sdc`` (first final database, whose timing the
+rerun repeats): hold passes in all four modes and at every corner, and what stays open is setup at -1.8 ps
+in func, capture and bist at SS (2 endpoints), the 5 slew pins at FF and the 16 ``scan_out`` ports without
+a port buffer.
