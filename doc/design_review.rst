@@ -237,3 +237,23 @@ Found in implementation
        under their names and keeps every flop (25,551 flops against 24,864).
      - sign-off ``rtl`` on the final netlist of run route-5.
      - see runs/route-5.rst
+   * - I6
+     - The post-route ECO extracted parasitics in the session that then
+       wrote its database, and OpenRCX drops the router's patches, so every
+       final database from run route-4 to route-6's first lost them:
+       minimum-area and corner-spacing markers in the router's check, V1
+       enclosure markers in DRC and M2 shapes missing from the GDS.
+     - high
+     - ``flow/eco.tcl`` reads parasitics from its own extraction session
+       (``flow/eco_extract.tcl``) and writes the database before it
+       extracts again.
+     - Sign-off routing, drc and lvs on the ECO's rerun (run route-6).
+     - DRC and LVS pass; the routing check's result is in runs/route-6.rst
+   * - I7
+     - The ECO's swaps inside the global router's incremental mode left the
+       10 nets they touched without wires, a clock net among them.
+     - high
+     - The swaps run outside that mode, and the ECO fails if any net is
+       left without wires.
+     - Nets without wires counted on the ECO's database (run route-6).
+     - 0 nets without wires
