@@ -212,3 +212,11 @@ The timing checks ran again with the new ``constraints/shift.sdc`` (first final 
 rerun repeats): hold passes in all four modes and at every corner, and what stays open is setup at -1.8 ps
 in func, capture and bist at SS (2 endpoints), the 5 slew pins at FF and the 16 ``scan_out`` ports without
 a port buffer.
+
+Sign-off's router check also passes on the rerun's final database (6 of 7 items, the seventh asking for the
+pending row to go; 1.006 m of wire), so the tps:routing row is removed.
+
+The clock checks on the first final database, which finished after 2 h 52 min, found 19 of 25,273 register
+clock pins over the 60 ps clock slew at the typical corner in every mode, worst 74.4 ps at
+``u_bist.g_group[0].address[5]``; the skew items pass. The leaf behind them is not yet traced (tps:clocks).
+The exceptions, sdc and constrained checks pass.

@@ -40,13 +40,13 @@ mutants checks, run on the frozen RTL and bench at commit b864cea
 | synthesized cells | 510,000 (1.5 x 340,000) | 171,579 flat with flop names kept; sign-off's count without buffers and ties 159,850 | place-6, sign-off size on route-5's tree netlist |
 | placed cells | about 170,000 (corrected estimate) | 198,357 instances after routing, fill aside | route-6 |
 | outline | 1.6:1 at 54% starting utilization, die 58,299 to 58,300 um2 | core 298.944 x 187.920 um; 54.6% start, 58.0% final (route-6) | route-6, scripts/check_layout.tcl |
-| clock skew | 80 ps | route-6 final, extracted: 59.0 ps slow, 40.8 ps fast | scripts/check_clocks.tcl |
+| clock skew | 80 ps | route-6 final, extracted: 59.0 ps slow, 40.8 ps fast; sign-off clocks: 19 register clock pins over the 60 ps clock slew at TT, worst 74.4 ps (open) | scripts/check_clocks.tcl, sign-off clocks |
 | port registers against the mean clock arrival | 40 ps | within 35.5 ps slow, 24.2 ps fast (route-6 final) | scripts/check_clocks.tcl |
 | SLVT share | 25% | 6.2% of cells (5.5% of area) | route-6, scripts/check_layout.tcl |
 | slew, capacitance, fanout | none over | route-6 final: 5 slew pins at FF on one scan-enable net, up to 1.3 ps over (open); 16 `scan_out` ports with no port buffer (open) | route-6, sign-off electrical |
 | idle power against full load | 15% | 12.7%: standard cells 9.73 mW idle against 76.49 mW busy (macros taken out: 100.8 and 140.0 mW) | route-6 final, scripts/check_idle_power.sh |
 | static IR drop | 3% | passes on route-6's final database | sign-off ir, route-6 |
-| DRC and LVS | clean | route-6, ECO rerun that writes its database before extracting: DRC (124 of 620 windows) and LVS pass; the router check on it was running (open). The first final database failed all three, since the ECO's extraction had dropped the router's patches | route-6, sign-off drc, lvs, routing |
+| DRC and LVS | clean | route-6, ECO rerun that writes its database before extracting: DRC (124 of 620 windows), LVS and the router check pass. The first final database failed all three, since the ECO's extraction had dropped the router's patches | route-6, sign-off drc, lvs, routing |
 | match with the RTL | proved, or random runs where undecided | route-6 final netlist: rtl and equiv pass | sign-off rtl, equiv, route-6 |
 | scan chains | at most 16, within 10% | route-6 final: 16 chains of 1,579 or 1,580 flops, each ending in a `test_mode` gate; shift simulation passes | scripts/check_layout.tcl, scripts/scan_shift.sh |
 | coverage | 90% of lines and branches | 99.9% of lines and 99.9% of branches, 11 exclusions with reasons | signoff coverage, b864cea |
@@ -72,7 +72,8 @@ route-6's final database: the comparison with the RTL, equivalence, size,
 structure, crossings and the gate-level bench (every macro passing BIST);
 placement, grid, power, macros, corners, parasitics and static IR drop;
 register skew, port arrival, utilization, SLVT share, chains, scan shift and
-idle power at 12.7% of full load (own scripts); DRC and LVS on the rerun's GDS; hold in all four modes; the hand-off views from the rerun's
+idle power at 12.7% of full load (own scripts); DRC, LVS and the router check on the ECO rerun, whose
+database keeps the router's patches; hold in all four modes; the hand-off views from the rerun's
 final database, read back by `scripts/check_views.sh` (pins agree in LEF,
 Liberty, netlist and GDS, port budgets met by 140 ps or more).
 
@@ -84,12 +85,9 @@ Open (each in signoff/pending with its figure):
   resize and 3 pin swaps), but none of its five tries has finished: the last
   two stopped with DRT-1231 on a pin beside the new cells, 20 to 40 minutes
   into detailed routing (runs/route-6.rst).
-- Router check: it failed on route-6's first final database because the
-  ECO since route-4 extracted parasitics before writing its database, and
-  OpenRCX drops the router's patches (42,125 M2 minimum-area markers). The
-  ECO of commit c0cea2f writes first; on its rerun the DEF keeps 307,385
-  patches and DRC and LVS pass, while the router check was still running
-  when this revision landed.
+- Clock slew: 19 register clock pins over 60 ps at the typical corner,
+  worst 74.4 ps in the BIST controller (sign-off clocks, first final
+  database); the leaf is not yet traced.
 - Slew: 5 pins at the fast corner, up to 1.3 ps over, on one scan-enable
   net whose wire sets the slew; and the 16 `scan_out` ports have no port
   buffer after their chain-end gate (sign-off electrical).
