@@ -22,8 +22,12 @@ The RTL is frozen at commit 8c9aeda, with its core outline of 298.944 x
 layout figures come from run route-6 (runs/route-6.rst): place-6's
 synthesis that keeps flop names, the flow of commit fe29618 through
 detailed routing and the post-route ECO of commit c0cea2f, then fill, final
-report and GDS. Sign-off judged that final database in four `--only` parts
-(not one whole run); the figures below were read at commit 0c3eafd. Rows
+report and GDS. Sign-off judged the final databases in `--only` parts (not one
+whole run): the timing, logic and layout figures from the first final
+database (ECO of commit c0cea2f, constraints of commit 401fadd), DRC, LVS,
+the router check and the views from the ECO's rerun on the same routed
+database, which keeps the router's patches; this table was last updated at
+commit 46d9e9c. Rows
 marked route-4 or route-5 are older runs of the same RTL. Bench, coverage
 and mutant figures come from sign-off's lock, design, bench, coverage and
 mutants checks, run on the frozen RTL and bench at commit b864cea
