@@ -11,28 +11,48 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(TPS_WORK) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(TPS_DONT_USE)'
 
-.PHONY: flow-synth flow-place flow-cts flow-finish flow-final flow-eco flow-detail-route flow-report flow-check flow-ci cell-count
+.PHONY: flow-synth flow-place flow-place-run flow-cts flow-finish flow-final flow-eco flow-detail-route flow-report \
+  flow-check flow-ci cell-count
+
+# stages with stamps (scripts/stage.sh): each runs again only when its inputs, or the stage before it, changed
+TPS_STAMPS = $(TPS_WORK)/stamps
+STAGE = bash $(CURDIR)/scripts/stage.sh $(TPS_STAMPS)
+TPS_SYNTH_INPUTS = design.json rtl flow/config.mk flow/flow.sdc flow/synth_keep.tcl
+TPS_PLACE_INPUTS = flow/floorplan_size.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl \
+  flow/pins.tcl flow/scan_stitch.tcl flow/resize_post.tcl
+TPS_CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_trim.tcl flow/scan_restitch.tcl
+TPS_ROUTE_INPUTS = scripts/ensure_swap.sh
+TPS_ECO_INPUTS = flow/eco.mk flow/eco.tcl flow/eco_extract.tcl
+TPS_FINAL_INPUTS = flow/final_pre.tcl
+SUBMAKE = $(MAKE) --no-print-directory -f flow/flow.mk NUM_CORES=$(NUM_CORES) TPS_ROUTE_THREADS=$(TPS_ROUTE_THREADS) \
+  TPS_WORK=$(TPS_WORK)
+
+# synthesis, placement and the flow's setup repair on the placed database (3_6), which the checks and the tree
+# read
+flow-place:
+	$(STAGE) synth - '$(TPS_SYNTH_INPUTS)' -- $(SUBMAKE) flow-synth
+	$(STAGE) place synth '$(TPS_PLACE_INPUTS)' -- $(SUBMAKE) flow-place-run
 
 flow-synth:
+	$(ORFS) clean_synth
 	$(ORFS) synth
 
-# placement, then the flow's setup repair on the placed database (3_6), which the checks and the tree read
-flow-place:
-	$(ORFS) place
+flow-place-run:
+	$(ORFS) do-floorplan
+	$(ORFS) do-place
 	$(ORFS) do-3_6_place_repair_timing
 	cp $(TPS_RESULTS)/3_6_place_repair_timing.odb $(TPS_RESULTS)/3_place.odb
 
 flow-cts:
 	$(ORFS) cts
 
-# clock tree, routing, fill, final report and GDS from the placed database in TPS_WORK, without remaking
-# the stages before it
+# clock tree, routing, the ECO, fill, final report and GDS from the placed database in TPS_WORK
 flow-finish:
-	$(ORFS) do-cts
-	$(ORFS) do-5_1_grt
-	$(MAKE) -f flow/flow.mk flow-detail-route
-	$(MAKE) -f flow/flow.mk flow-eco
-	$(MAKE) -f flow/flow.mk flow-final
+	$(STAGE) cts place '$(TPS_CTS_INPUTS)' -- $(ORFS) do-cts
+	$(STAGE) grt cts '' -- $(ORFS) do-5_1_grt
+	$(STAGE) route grt '$(TPS_ROUTE_INPUTS)' -- $(SUBMAKE) flow-detail-route
+	$(STAGE) eco route '$(TPS_ECO_INPUTS)' -- $(SUBMAKE) flow-eco
+	$(STAGE) final eco '$(TPS_FINAL_INPUTS)' -- $(SUBMAKE) flow-final
 
 # fill, the final report and the GDS from the ECO's database (5_2_route)
 flow-final:

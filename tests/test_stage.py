@@ -1,0 +1,53 @@
+"""scripts/stage.sh: a flow stage runs again only when its inputs or the stage before it changed."""
+import subprocess
+from pathlib import Path
+
+STAGE = Path(__file__).resolve().parent.parent / "scripts" / "stage.sh"
+
+
+def stage(tmp_path, name, previous, inputs, *command):
+    return subprocess.run(["bash", str(STAGE), str(tmp_path / "stamps"), name, previous, inputs, "--", *command],
+                          capture_output=True, text=True, cwd=tmp_path)
+
+
+def test_runs_skips_and_runs_again_on_changed_input(tmp_path):
+    (tmp_path / "in").write_text("a")
+    first = stage(tmp_path, "one", "-", "in", "echo", "ran")
+    assert first.returncode == 0 and "ran" in first.stdout
+    again = stage(tmp_path, "one", "-", "in", "echo", "ran")
+    assert again.returncode == 0 and "ran" not in again.stdout and "not run again" in again.stdout
+    (tmp_path / "in").write_text("b")
+    changed = stage(tmp_path, "one", "-", "in", "echo", "ran")
+    assert "ran" in changed.stdout
+
+
+def test_later_stage_runs_again_when_earlier_changed(tmp_path):
+    (tmp_path / "in").write_text("a")
+    (tmp_path / "in2").write_text("x")
+    stage(tmp_path, "one", "-", "in", "true")
+    assert "ran" in stage(tmp_path, "two", "one", "in2", "echo", "ran").stdout
+    assert "ran" not in stage(tmp_path, "two", "one", "in2", "echo", "ran").stdout
+    (tmp_path / "in").write_text("b")
+    stage(tmp_path, "one", "-", "in", "true")
+    assert "ran" in stage(tmp_path, "two", "one", "in2", "echo", "ran").stdout
+
+
+def test_command_line_is_part_of_the_key(tmp_path):
+    (tmp_path / "in").write_text("a")
+    stage(tmp_path, "one", "-", "in", "echo", "ran", "4")
+    assert "ran 8" in stage(tmp_path, "one", "-", "in", "echo", "ran", "8").stdout
+
+
+def test_failing_stage_leaves_no_stamp(tmp_path):
+    (tmp_path / "in").write_text("a")
+    failed = stage(tmp_path, "one", "-", "in", "false")
+    assert failed.returncode != 0
+    assert not (tmp_path / "stamps" / "one").exists()
+    assert "ran" in stage(tmp_path, "one", "-", "in", "echo", "ran").stdout
+
+
+def test_missing_previous_stamp_or_input_fails(tmp_path):
+    (tmp_path / "in").write_text("a")
+    assert stage(tmp_path, "two", "one", "in", "echo", "ran").returncode != 0
+    missing = stage(tmp_path, "one", "-", "absent", "echo", "ran")
+    assert missing.returncode != 0 and "ran" not in missing.stdout
