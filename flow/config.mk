@@ -88,12 +88,8 @@ export TPS_CLOCK_WINDOW_PS = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TPS_FLOW)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 20
-# post-route threshold swaps aim at this margin over the extracted slack
-export TPS_ECO_SETUP_MARGIN = 5
-# The ECO mends hold misses only: the route's margin of 20 ps would buffer every scan input under it again.
-export TPS_ECO_HOLD_MARGIN = 0
-# cells this close to a new, moved or resized cell have their nets routed again in the ECO
-export TPS_ECO_NEIGHBOUR_UM = 1.0
+# the post-route ECO's settings, apart so that the stages before it keep their inputs
+include $(TPS_FLOW)/eco.mk
 # Route-3 lost 46 ps of setup from the tree's estimate to extracted parasitics with no repair after the
 # tree, so the tree and global-route repairs keep a margin that routing may consume.
 export SETUP_SLACK_MARGIN = 15

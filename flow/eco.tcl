@@ -147,6 +147,94 @@ if {$eco_route} {
     dict set before [$inst getName] [eco_signature $inst]
   }
 
+  # port buffers
+  # The stitch gates each chain end with test_mode after the flow has buffered the ports, so route-6 left the 16
+  # scan_out ports driven by their AND gates (sign-off: "16 ports meet logic with no buffer or pad between"). Each
+  # output port driven by anything but a buffer gets one, of the master that buffers the other outputs.
+  set port_master [[ord::get_db] findMaster $::env(TPS_ECO_PORT_BUFFER)]
+  if {$port_master eq "NULL"} {
+    utl::error FLW 943 "no master $::env(TPS_ECO_PORT_BUFFER) for port buffers"
+  }
+  set port_buffers 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      }
+    }
+    if {[llength $drivers] != 1} {
+      continue
+    }
+    set driver [lindex $drivers 0]
+    set driver_inst [$driver getInst]
+    if {[string match BUF* [[$driver_inst getMaster] getName]]} {
+      continue
+    }
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set inner [odb::dbNet_create $block "tps_port_net_$name"]
+    set buffer [odb::dbInst_create $block $port_master "tps_port_buffer_$name"]
+    $driver disconnect
+    $driver connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+    lassign [$driver_inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+  }
+  puts "tps eco: $port_buffers output ports buffered"
+
+  # clock leaves
+  # Sign-off found 19 register clock pins over the 60 ps clock slew at TT on route-6, all in u_bist: the tree put
+  # four leaf buffers of the gated BIST clock at one spot, at the east end of sinks that spread 70 um to the west.
+  # The wire sets the slew there (74.4 ps at TT, 78.9 at SS), so more drive does not help: each leaf driver with a
+  # register clock pin over TPS_ECO_CLOCK_SLEW_PS at the slow corner moves to the centre of its sinks.
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $::env(TPS_ECO_CLOCK_SLEW_PS)
+        || [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+      set inst [$driver instance]
+      dict set leaves [get_full_name $inst] [get_full_name $net]
+    }
+  }
+  set moved_leaves 0
+  dict for {inst_name net_name} $leaves {
+    set inst [$block findInst $inst_name]
+    set net [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+      utl::warn FLW 944 "clock slew miss behind $inst_name, which is no buffer, left as it is"
+      continue
+    }
+    set sx 0
+    set sy 0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sx $x
+        incr sy $y
+        incr sinks
+      }
+    }
+    lassign [$inst getLocation] x0 y0
+    set x [expr {$sx / $sinks}]
+    set y [expr {$sy / $sinks}]
+    puts "tps eco: clock leaf $inst_name ($sinks sinks) moves from [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] um to [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+    incr moved_leaves
+  }
+  puts "tps eco: $moved_leaves clock leaf drivers moved"
+
   # repair
   # Nets that the repair changes get parasitics estimated from placement, and the others keep the extracted
   # ones. With the global router's estimate the resizer looks for global routes that the routed database does
@@ -159,9 +247,25 @@ if {$eco_route} {
   # The margins are the ECO's own, so that only the paths that the extraction left short are touched.
   repair_timing -setup -setup_margin $::env(TPS_ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
   repair_timing -hold -hold_margin $::env(TPS_ECO_HOLD_MARGIN) -allow_setup_violations -verbose
+  # New, resized and moved cells keep a site free on each side. Route-6's ECO, without it, stopped twice in
+  # detailed routing with DRT-1231 (a pin without an access point).
+  set padded {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]
+        || [lrange [dict get $before $name] 0 1] ne [lrange [eco_signature $inst] 0 1]} {
+      lappend padded $inst
+    }
+  }
+  puts "tps eco: [llength $padded] new, resized or moved cells placed with a free site each side"
+  foreach inst $padded {
+    dpl::set_padding_inst $inst 1 1
+  }
   detailed_placement
   foreach inst $locked {
-    $inst setPlacementStatus PLACED
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
   }
 
   # wires of the nets that changed
@@ -238,6 +342,30 @@ if {$eco_route} {
       odb::dbWire_destroy $wire
     }
   }
+  # Nets named in TPS_ECO_REROUTE_PINS lose their wires too: a net with wires whose pin's access points fall
+  # outside a router window stops the incremental route with DRT-1231 (route-6's ECO on
+  # u_ingress.queue_head[77]/SE, an untouched scan-enable net, twice); without wires it is routed from its guides.
+  proc eco_pin_net {block name} {
+    set slash [string last / $name]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    }
+    if {$inst eq "NULL"} {
+      return NULL
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+  }
+  if {[env_var_exists_and_non_empty TPS_ECO_REROUTE_PINS]} {
+    foreach name $::env(TPS_ECO_REROUTE_PINS) {
+      set net [eco_pin_net $block $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 945 "no net on pin $name of TPS_ECO_REROUTE_PINS"
+      }
+      dict set touched [$net getName] $net
+    }
+  }
   puts "tps eco: $changed cells new, resized, moved or connected anew, [dict size $touched] nets to route again"
   # guides for the nets without wires
   global_route -end_incremental
@@ -255,7 +383,22 @@ if {$eco_route} {
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
     set arguments [concat $arguments $::env(DETAILED_ROUTE_ARGS)]
   }
-  detailed_route {*}$arguments
+  # A DRT-1231 on a pin of a net with wires: that net loses its wires and the route starts again, up to
+  # TPS_ECO_ROUTE_RETRIES times. The router writes the database only at its end, so a stopped run leaves it as it was.
+  for {set try 0} {1} {incr try} {
+    if {![catch {detailed_route {*}$arguments} message]} {
+      break
+    }
+    if {$try >= $::env(TPS_ECO_ROUTE_RETRIES) || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+      utl::error FLW 946 "detailed routing in the ECO stopped: $message"
+    }
+    set net [eco_pin_net $block [string map {\\ {}} $pin]]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      utl::error FLW 947 "detailed routing in the ECO stopped on $pin, whose net has no wire to remove: $message"
+    }
+    puts "tps eco: DRT-1231 on $pin; the wires of [$net getName] are removed and the route starts again"
+    odb::dbWire_destroy [$net getWire]
+  }
   # Rerouted nets can break the antenna rule again, so repair and route again as the routing stage does.
   set rounds 0
   while {[check_antennas] && $rounds < 3} {

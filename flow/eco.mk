@@ -1,0 +1,17 @@
+# settings of the post-route ECO (flow/eco.tcl), read through flow/config.mk
+# post-route threshold swaps aim at this margin over the extracted slack
+export TPS_ECO_SETUP_MARGIN = 5
+# The ECO mends hold misses only: the route's margin of 20 ps would buffer every scan input under it again.
+export TPS_ECO_HOLD_MARGIN = 0
+# cells this close to a new, moved or resized cell have their nets routed again in the ECO
+export TPS_ECO_NEIGHBOUR_UM = 1.0
+# the master of the ECO's port buffers, as the flow's own port buffers
+export TPS_ECO_PORT_BUFFER = BUFx2_ASAP7_75t_L
+# the specification's clock slew limit (60 ps at TT), held at the slow corner, where it reads higher
+export TPS_ECO_CLOCK_SLEW_PS = 60
+# pins whose nets lose their wires in the ECO's route: route-6's ECO stopped on this one twice with DRT-1231
+export TPS_ECO_REROUTE_PINS = u_ingress.queue_head[77]$$_DFFE_PP_/SE
+# further DRT-1231 stops, each met by removing that pin's net's wires
+export TPS_ECO_ROUTE_RETRIES = 3
+# sizing and buffering with an incremental detailed route after the threshold swaps
+export TPS_ECO_ROUTE ?= 1
