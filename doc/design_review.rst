@@ -257,3 +257,54 @@ Found in implementation
        left without wires.
      - Nets without wires counted on the ECO's database (run route-6).
      - 0 nets without wires
+   * - I8
+     - The ECO's incremental detailed route stopped twice with DRT-1231 (a
+       pin without an access point) on ``u_ingress.queue_head[77]/SE``, a
+       scan-enable pin on a net the ECO had not touched. In the router's
+       source the error is raised when none of a pin's access points lies
+       inside the window being routed; a net that keeps its wires is
+       gathered by its wires, so its pin can fall in a window that holds
+       none of its access points. A net without wires is gathered from its
+       guides.
+     - high
+     - ``flow/eco.tcl`` removes the wires of the nets on the pins named in
+       ``TPS_ECO_REROUTE_PINS``, and on a further DRT-1231 removes that
+       pin's net's wires and routes again (at most
+       ``TPS_ECO_ROUTE_RETRIES`` times). New, resized and moved cells keep
+       one free site on each side.
+     - ECO of run route-7.
+     - see runs/route-7.rst
+   * - I9
+     - 19 register clock pins of the BIST clock were over the 60 ps clock
+       slew at TT (74.4 ps worst, run route-6): the tree put four leaf
+       buffers of the gated BIST clock at one spot, at the east end of sinks
+       that spread 70 um to the west. The wire sets the slew (78.9 ps at SS
+       against 74.4 at TT), so a larger driver would not mend it.
+     - medium
+     - The ECO moves the driver of each register clock pin over 60 ps at
+       the slow corner to the centre of its sinks
+       (``TPS_ECO_CLOCK_SLEW_PS``).
+     - ECO of run route-7; sign-off ``clocks``.
+     - see runs/route-7.rst
+   * - I10
+     - The stitch adds each chain end's ``test_mode`` gate after the flow
+       has buffered the ports, so the 16 ``scan_out`` ports were driven by
+       their AND gates and sign-off's electrical check failed
+       (``port_buffers``).
+     - low
+     - The ECO gives every output port driven by anything but a buffer a
+       port buffer of the flow's own master (``TPS_ECO_PORT_BUFFER``).
+     - ECO of run route-7; sign-off ``electrical``.
+     - see runs/route-7.rst
+   * - I11
+     - With the port buffers, the clock moves and the timing repair in one
+       incremental window of the global router, the router crashed in its
+       net update at the window's end (signal 11 in
+       ``GlobalRouter::updateNetPins``, run route-7's first try). The port
+       buffers alone and the clock moves alone each passed a window.
+     - medium
+     - The port buffers and clock moves are placed and globally routed in a
+       window of their own, before the repair opens a second one.
+     - Both windows ran to their end with the ECO's own cells (test run
+       before route-7's ECO, and route-7's ECO itself).
+     - passes

@@ -234,6 +234,18 @@ if {$eco_route} {
     incr moved_leaves
   }
   puts "tps eco: $moved_leaves clock leaf drivers moved"
+  # These cells are placed, and their nets get global routes, before the repair: with them and the repair in one
+  # incremental window the global router crashed in its net update at the window's end (route-6's ECO with
+  # 2dd3090), while each of them alone in a window passed.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lrange [dict get $before $name] 0 1] ne [lrange [eco_signature $inst] 0 1]} {
+      dpl::set_padding_inst $inst 1 1
+    }
+  }
+  detailed_placement
+  global_route -end_incremental
+  global_route -start_incremental
 
   # repair
   # Nets that the repair changes get parasitics estimated from placement, and the others keep the extracted
