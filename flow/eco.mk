@@ -11,6 +11,8 @@ export TPS_ECO_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export TPS_ECO_CLOCK_SLEW_PS = 60
 # pins whose nets lose their wires in the ECO's route: route-6's ECO stopped on this one twice with DRT-1231
 export TPS_ECO_REROUTE_PINS = u_ingress.queue_head[77]$$_DFFE_PP_/SE
+# cells that move two sites aside in the ECO: the third DRT-1231 on that pin came with its net's wires removed
+export TPS_ECO_SHIFT_INSTS = u_ingress.queue_head[77]$$_DFFE_PP_
 # further DRT-1231 stops, each met by removing that pin's net's wires
 export TPS_ECO_ROUTE_RETRIES = 3
 # sizing and buffering with an incremental detailed route after the threshold swaps

@@ -234,6 +234,24 @@ if {$eco_route} {
     incr moved_leaves
   }
   puts "tps eco: $moved_leaves clock leaf drivers moved"
+
+  # cells moved aside
+  # Route-6's ECO stopped in detailed routing with DRT-1231 on u_ingress.queue_head[77]/SE three times in the
+  # same window, once after that pin's net had lost its wires (2dd3090), so the flop's place, not its net's
+  # wires, decides it. Each cell named in TPS_ECO_SHIFT_INSTS moves two sites east, and its nets are routed again.
+  if {[env_var_exists_and_non_empty TPS_ECO_SHIFT_INSTS]} {
+    foreach name $::env(TPS_ECO_SHIFT_INSTS) {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 948 "no instance $name of TPS_ECO_SHIFT_INSTS"
+      }
+      lassign [$inst getLocation] x y
+      set site [[[$inst getMaster] getSite] getWidth]
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {$x + 2 * $site}] $y
+      puts "tps eco: $name moves two sites east, from [expr {$x / 1000.0}] um"
+    }
+  }
   # These cells are placed, and their nets get global routes, before the repair: with them and the repair in one
   # incremental window the global router crashed in its net update at the window's end (route-6's ECO with
   # 2dd3090), while each of them alone in a window passed.
