@@ -22,12 +22,11 @@ The RTL is frozen at commit 8c9aeda, with its core outline of 298.944 x
 layout figures come from run route-6 (runs/route-6.rst): place-6's
 synthesis that keeps flop names, the flow of commit fe29618 through
 detailed routing and the post-route ECO of commit c0cea2f, then fill, final
-report and GDS. Sign-off judged the final databases in `--only` parts (not one
-whole run): the timing, logic and layout figures from the first final
-database (ECO of commit c0cea2f, constraints of commit 401fadd), DRC, LVS,
-the router check and the views from the ECO's rerun on the same routed
-database, which keeps the router's patches; this table was last updated at
-commit 46d9e9c. Rows
+report and GDS. The sign-off figures come from the whole sign-off run on
+route-6's final database (the ECO's rerun that keeps the router's patches,
+constraints of commit 401fadd), recorded in runs/route-7.rst and
+runs/signoff.csv at commit 544fc4d; the own scripts' figures and the views
+come from the same database (last session's runs, commit 46d9e9c). Rows
 marked route-4 or route-5 are older runs of the same RTL. Bench, coverage
 and mutant figures come from sign-off's lock, design, bench, coverage and
 mutants checks, run on the frozen RTL and bench at commit b864cea
@@ -35,7 +34,7 @@ mutants checks, run on the frozen RTL and bench at commit b864cea
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clock at SS 0.63 V 100 C, setup slack | 1.017 ns | route-6 final, sign-off (extracted): -1.8 ps in func, capture and bist (2 of 51,702 endpoints), after the ECO's swaps from -6.1 ps (open); hold passes in all four modes at SS, TT and FF | route-6, sign-off slack |
+| clock at SS 0.63 V 100 C, setup slack | 1.017 ns | route-6 final, whole sign-off run (extracted): -1.8 ps in func, capture and bist (2 of 51,702 endpoints), after the ECO's swaps from -6.1 ps (open); hold +4.3 ps, passing in all four modes at SS, TT and FF | route-6, whole run of route-7 |
 | placed worst setup slack | -51 ps after placement | -60.9 ps after placement (444 endpoints), +0.007 ps after the flow's setup repair (open by 10 ps before repair) | place-6 |
 | neighbor-vector interval x lanes | 36 cycles | 9 x 4 = 36 | bench, workload |
 | refresh, close accepted to factors complete | 2,400 cycles | 2,346 (worst, short UEs), the same from random power-up states | bench, shortue; tests/powerup |
@@ -59,7 +58,11 @@ mutants checks, run on the frozen RTL and bench at commit b864cea
 
 ## Closed and open
 
-The block is not signed off.
+The block is not signed off. The whole sign-off run on route-6's final
+database (runs/route-7.rst) passed 25 checks and left slack, clocks and
+electrical open, each under its row in signoff/pending; it failed only on
+the project's own row for the missing whole run, which that run closed and
+which is removed.
 
 Closed: the specification, interface, integration notes and review table;
 the bit-exact model with its float reference and width study; the full RTL
@@ -85,23 +88,28 @@ Open (each in signoff/pending with its figure):
 
 - Setup misses by 1.8 ps at the slow corner on two MAC-sum endpoints of the
   whitening solve whose logic is all SLVT already. The ECO's sizing and
-  routing step mends it by its own estimate (+6.3 ps with 5 buffers, 1
-  resize and 3 pin swaps), but none of its five tries has finished: the last
-  two stopped with DRT-1231 on a pin beside the new cells, 20 to 40 minutes
-  into detailed routing (runs/route-6.rst).
+  routing step mends it by its own estimate (+5.4 ps with 5 buffers, 1
+  threshold swap and 3 pin swaps). Seven tries failed (RSZ-0074 once, global
+  router crashes three times, DRT-1231 three times on one flop's scan-enable
+  pin, once with that pin's net unrouted); the eighth (route-7, commit
+  79d391b) moves that flop two sites aside, passed the point where the
+  others stopped, and was still in detailed routing when this landed.
 - Clock slew: 19 register clock pins over 60 ps at the typical corner,
-  worst 74.4 ps in the BIST controller (sign-off clocks, first final
-  database); the leaf is not yet traced.
+  worst 74.4 ps. They hang on four leaf buffers of the gated BIST clock
+  that the tree put 55 um east of their sinks' centre; the wire sets the
+  slew. The ECO of route-7 moves those leaves to their sinks' centre.
 - Slew: 5 pins at the fast corner, up to 1.3 ps over, on one scan-enable
-  net whose wire sets the slew; and the 16 `scan_out` ports have no port
-  buffer after their chain-end gate (sign-off electrical).
-- No whole sign-off run has finished on a final database since route-3, so
-  runs/signoff.csv holds only the bench's figures, and tps:record stays
-  open.
+  net whose wire sets the slew, and the 16 `scan_out` ports without a port
+  buffer after their chain-end gate (sign-off electrical). The ECO of
+  route-7 adds a slew buffer and the 16 port buffers.
 - The placed worst slack misses the -51 ps bar by 10 ps before the flow's
   repair (place-6).
-- The release run from a clean checkout (`make signoff`), `--release` and
-  the v1.0 tag have not been made.
+- The release run from a clean checkout (`make signoff` in a clone of
+  commit 2dd3090 with an empty build folder) began in this session and had
+  reached global routing when this landed; from an empty folder it needs
+  more than one session, and its stages keep stamps of their inputs
+  (`scripts/stage.sh`), so a kept build folder resumes at the first stage
+  whose inputs changed. `--release` and the v1.0 tag wait for it.
 - Detailed routing peaks at 47.8 GB at 8 threads, so a rebuild needs the swap
   step's file on a 47 GB machine; at 14 threads it kept up to 10 GB in swap
   and took 2 h 10 min (route-6), so it stays at 8. From an empty build
@@ -149,8 +157,8 @@ says so in its log. CI never routes.
 | `make test` | what CI runs (`.ci/run`): model tests, unit benches, random power-up runs, the four-state run, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement and its setup repair, with its checks and `signoff run --early` |
 | `make model-test` | model tests only |
 | `make cases` | regenerates tests/cases from the model |
-| `make -f flow/flow.mk flow-place` | synthesis, floorplan and placement into build/flow |
+| `make -f flow/flow.mk flow-place` | synthesis, floorplan and placement into build/flow, each stage skipped when the stamp of its inputs matches (`scripts/stage.sh`) |
 | `make cell-count` | cell count by unit into runs/cell_count.md |
-| `make -f flow/flow.mk flow-finish TPS_WORK=...` | clock tree, global routing with repair, detailed routing (8 threads, with the swap step), the post-route ECO (`flow-eco`: extraction in its own session, then SLVT swaps of failing setup paths and slew drivers; sizing and buffering with an incremental route behind `TPS_ECO_ROUTE=1`, not yet run to the end), then `flow-final`: fill, final report and GDS |
+| `make -f flow/flow.mk flow-finish TPS_WORK=...` | clock tree, global routing with repair, detailed routing (8 threads, with the swap step), the post-route ECO (`flow-eco`: extraction in its own session, SLVT swaps of failing setup paths and slew drivers, then port buffers, clock-leaf moves, sizing and buffering with an incremental route; settings in flow/eco.mk), then `flow-final`: fill, final report and GDS; stamped stages as above |
 | `make signoff` | the level from a clean checkout to GDS with the ECO, then `signoff run --record` and the own checks (outside CI) |
 | `make views` | hand-off views into build/views (GDS, abstract LEF, Liberty for each corner in a session of its own, netlist, SPEF, the SDC of each mode), read back by `scripts/check_views.sh` |
