@@ -20,3 +20,4 @@ parasitics). Records of the runs are beside this file.
 | place-6 | 8c9aeda (frozen RTL), flow of fe29618 (flop names kept, 20% slew margin) | post-placement setup repair | -60.9 before, +0.007 after the flow's repair; the placement-only false path on the test ports left a -3.6 ns scan-enable chain (rejected) | -6.17 before | not run | | not routed | 171,579 synthesized | 30,912 (55%) | place-6.rst |
 | route-5 | 8c9aeda (place-6), flow of fe29618 | global routing; detailed routing running when recorded | +8.0 after the tree's repair, -7.3 at global routing | -0.013 (global routing) | 0 failing at global routing (+20.0 repaired) | 0 (global routing) | not yet | | 32,798 (58%) | route-5.rst |
 | route-6 | 8c9aeda (route-5 repeated from synthesis), flow of fe29618 to detailed routing, ECO of c0cea2f | GDS, views; sign-off in --only parts | -1.8 (sign-off, extracted, SS, after the ECO; -6.1 before it) | -0.0019 | passes in all four modes (shift after 401fadd) | 0 (global routing) | 0 after detailed routing; sign-off DRC and LVS pass on the ECO rerun that keeps the router's patches | 198,357 before fill | 58.0% final | route-6.rst |
+| route-7 | 8c9aeda (route-6's routed database), ECO of 79d391b; whole sign-off run on route-6's final database | whole sign-off run (route-6 final); ECO in detailed routing when recorded | -1.8 (whole run, route-6 final); +5.4 estimated by the ECO's repair | -0.0019 | +4.3 (whole run) | | route-6 final: drc and lvs pass in the whole run; the ECO's route passed the DRT-1231 window at 4 threads | 198,357 before fill (route-6) | | route-7.rst |
