@@ -271,9 +271,12 @@ Found in implementation
        ``TPS_ECO_REROUTE_PINS``, and on a further DRT-1231 removes that
        pin's net's wires and routes again (at most
        ``TPS_ECO_ROUTE_RETRIES`` times). New, resized and moved cells keep
-       one free site on each side.
-     - ECO of run route-7.
-     - see runs/route-7.rst
+       one free site on each side. A third stop on the same pin came with
+       its net's wires removed, so the flop's place decides, and the ECO
+       moves each cell named in ``TPS_ECO_SHIFT_INSTS`` two sites aside.
+     - ECO of run route-7 (third try, with the flop moved).
+     - passed the window where the others stopped; the route's end is in
+       runs/route-7.rst
    * - I9
      - 19 register clock pins of the BIST clock were over the 60 ps clock
        slew at TT (74.4 ps worst, run route-6): the tree put four leaf
