@@ -71,3 +71,16 @@ constrained, routing and goals. The three open checks carry the figures that the
 -1.8 ps on 2 endpoints (``setup_slack_ns`` -0.001813), hold +4.3 ps, 5 slew pins at FF up to 1.3 ps over, the 16
 unbuffered ``scan_out`` ports, and 19 register clock pins over 60 ps at TT (74.4 ps). Power over the busy
 window reads 216.5 mW, the wire length 1.006 m.
+
+Release run, first part
+-----------------------
+
+``make signoff`` started at 01:23 UTC in a fresh clone of commit 2dd3090 whose build folder was empty, beside
+the ECO and the whole run. Each stage ran under ``scripts/stage.sh``: synthesis and placement done at 02:49,
+the tree at 04:15 (1 h 26 min), global routing at 06:07 (1 h 52 min, 70 minutes of it in ``repair_timing``).
+The figures repeat route-6's: -60.9 ps after placement before the flow's repair (444 endpoints), and 1,695
+hold buffers and 1.30 m of global routes at global routing. Detailed routing had started when this was
+recorded; the stamps let the next session resume the run at the first stage whose inputs changed.
+
+The ECO's detailed route (try 3) finished its first pass in 1 h 32 min at 4 threads (peak 36.1 GB) and was
+half through its second when this was recorded.
