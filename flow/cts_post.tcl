@@ -85,6 +85,68 @@ foreach entry $buffered {
   puts "tps clock: [[$pin getInst] getName] [[$pin getMTerm] getName] on its own buffer from [$feed getName]"
 }
 
+# clock leaves at the centre of their sinks
+# Route-6's tree left four leaf buffers of the gated BIST clock 55 um east of the centre of their registers, and
+# those leaf wires put 19 register clock pins over the specification's 60 ps clock slew after routing (74.4 ps
+# at TT, 78.9 ps at SS); a stronger driver does not shorten the wire. Each buffer that drives register clock
+# pins only, and sits more than TPS_CLOCK_LEAF_OFFSET_UM (Manhattan) from their centre, moves there; the
+# detailed placement after the tree's edits makes it legal, and the balancing below measures the moved tree.
+proc tps_center_clock_leaves {limit_um} {
+  set block [ord::get_db_block]
+  set limit [expr {round($limit_um * [$block getDbUnitsPerMicron])}]
+  set leaves 0
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set sx 0
+    set sy 0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if {![$master isSequential] || [$master isBlock] || [[$iterm getMTerm] getName] ne "CLK"} {
+        set sinks 0
+        break
+      }
+      set box [$load getBBox]
+      incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr sinks
+    }
+    if {$sinks == 0} {
+      continue
+    }
+    incr leaves
+    set box [$inst getBBox]
+    set x [expr {$sx / $sinks}]
+    set y [expr {$sy / $sinks}]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$distance <= $limit} {
+      continue
+    }
+    set master [$inst getMaster]
+    set x0 [expr {$x - [$master getWidth] / 2}]
+    set y0 [expr {$y - [$master getHeight] / 2}]
+    puts [format "tps clock: leaf %s (%d sinks) %.1f um from their centre, moved to %.2f %.2f um" [$inst getName] \
+      $sinks [expr {double($distance) / [$block getDbUnitsPerMicron]}] [expr {double($x0) / [$block getDbUnitsPerMicron]}] \
+      [expr {double($y0) / [$block getDbUnitsPerMicron]}]]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x0 $y0
+    incr moved
+  }
+  puts "tps clock: $moved of $leaves register leaf buffers moved to the centre of their sinks"
+}
+tps_center_clock_leaves $::env(TPS_CLOCK_LEAF_OFFSET_UM)
+
 # gated trees balanced
 # The tree builder builds the tree behind each root-level gate on its own, so small gates' trees arrive
 # early. Buffers ahead of such a gate's clock pin bring the mean arrival at its sinks to that of the
@@ -153,6 +215,10 @@ detailed_placement
 # scan chains in leaf order
 source $::env(TPS_ROOT)/flow/scan_restitch.tcl
 
+# output port buffers, the scan_out ports' among them, behind the chain-end gates that the restitch made
+source $::env(TPS_ROOT)/flow/port_buffers.tcl
+puts "tps scan: [tps_buffer_output_ports $::env(TPS_PORT_BUFFER)] output ports buffered"
+
 # port budgets against the built tree
 # The SDC is read again now that clocks are propagated, so that each port delay counts from the register
 # nearest the mean clock arrival. Repair follows, since the tree step's own repair is skipped for this.
@@ -169,6 +235,18 @@ set repair full
 if {[info exists ::env(TPS_CTS_REPAIR)]} {
   set repair $::env(TPS_CTS_REPAIR)
 }
+# The repairs may resize the scan flops from here on (flow/flow.mk), never add one: the registers before and
+# after them are compared by name.
+proc tps_registers {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort $names]
+}
+set registers_before [tps_registers]
 switch $repair {
   none {}
   hold {
@@ -178,6 +256,18 @@ switch $repair {
     repair_timing_helper
   }
 }
+set registers_after [tps_registers]
+if {$registers_after ne $registers_before} {
+  utl::error FLW 950 "the repair after the tree changed the register set: [llength $registers_before] before,\
+    [llength $registers_after] after"
+}
+set scan_masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    dict incr scan_masters [[$inst getMaster] getName]
+  }
+}
+puts "tps scan: [llength $registers_after] registers kept; scan flop masters: $scan_masters"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

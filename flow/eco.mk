@@ -5,8 +5,7 @@ export TPS_ECO_SETUP_MARGIN = 5
 export TPS_ECO_HOLD_MARGIN = 0
 # cells this close to a new, moved or resized cell have their nets routed again in the ECO
 export TPS_ECO_NEIGHBOUR_UM = 1.0
-# the master of the ECO's port buffers, as the flow's own port buffers
-export TPS_ECO_PORT_BUFFER = BUFx2_ASAP7_75t_L
+# The master of the port buffers (TPS_PORT_BUFFER) comes from flow/flow.mk, which the tree's post-step reads too.
 # the specification's clock slew limit (60 ps at TT), held at the slow corner, where it reads higher
 export TPS_ECO_CLOCK_SLEW_PS = 60
 # pins whose nets lose their wires in the ECO's route: route-6's ECO stopped on this one twice with DRT-1231

@@ -147,46 +147,10 @@ if {$eco_route} {
     dict set before [$inst getName] [eco_signature $inst]
   }
 
-  # port buffers
-  # The stitch gates each chain end with test_mode after the flow has buffered the ports, so route-6 left the 16
-  # scan_out ports driven by their AND gates (sign-off: "16 ports meet logic with no buffer or pad between"). Each
-  # output port driven by anything but a buffer gets one, of the master that buffers the other outputs.
-  set port_master [[ord::get_db] findMaster $::env(TPS_ECO_PORT_BUFFER)]
-  if {$port_master eq "NULL"} {
-    utl::error FLW 943 "no master $::env(TPS_ECO_PORT_BUFFER) for port buffers"
-  }
-  set port_buffers 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    set drivers {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend drivers $iterm
-      }
-    }
-    if {[llength $drivers] != 1} {
-      continue
-    }
-    set driver [lindex $drivers 0]
-    set driver_inst [$driver getInst]
-    if {[string match BUF* [[$driver_inst getMaster] getName]]} {
-      continue
-    }
-    set name [string map {[ _ ] _} [$bterm getName]]
-    set inner [odb::dbNet_create $block "tps_port_net_$name"]
-    set buffer [odb::dbInst_create $block $port_master "tps_port_buffer_$name"]
-    $driver disconnect
-    $driver connect $inner
-    [$buffer findITerm A] connect $inner
-    [$buffer findITerm Y] connect $net
-    lassign [$driver_inst getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr port_buffers
-  }
+  # port buffers (flow/port_buffers.tcl): the tree's post-step gives the scan_out ports theirs, so this finds none
+  # unless a stage after it left a port without one
+  source $::env(TPS_ROOT)/flow/port_buffers.tcl
+  set port_buffers [tps_buffer_output_ports $::env(TPS_PORT_BUFFER)]
   puts "tps eco: $port_buffers output ports buffered"
 
   # clock leaves

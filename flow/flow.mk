@@ -11,6 +11,19 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(TPS_WORK) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(TPS_DONT_USE)'
 
+# From the tree on, the resizer may resize the positive-edge scan flops (SDFH) too, to another drive or threshold
+# flavour of the same function; SDFL, which clocks on the falling edge, stays barred. Route-6's last two setup
+# misses ended on LVT scan flops behind SLVT logic, which the repairs could not touch while SDF* was barred,
+# and only the post-route ECO's own swap reached them (-6.1 to -1.8 ps).
+TPS_DONT_USE_LATE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
+# the master of the output port buffers that the tree's post-step and the ECO add (flow/port_buffers.tcl)
+TPS_PORT_BUFFER = BUFx2_ASAP7_75t_L
+# A register leaf buffer of the tree further than this from the centre of its sinks moves there (cts_post.tcl);
+# the tree clusters sinks within 30 um.
+TPS_CLOCK_LEAF_OFFSET_UM = 20
+ORFS_LATE = $(ORFS) DONT_USE_CELLS='$(TPS_DONT_USE_LATE)' TPS_PORT_BUFFER=$(TPS_PORT_BUFFER) \
+  TPS_CLOCK_LEAF_OFFSET_UM=$(TPS_CLOCK_LEAF_OFFSET_UM)
+
 .PHONY: flow-synth flow-place flow-place-run flow-cts flow-finish flow-final flow-eco flow-detail-route flow-report \
   flow-check flow-ci cell-count
 
@@ -20,9 +33,9 @@ STAGE = bash $(CURDIR)/scripts/stage.sh $(TPS_STAMPS)
 TPS_SYNTH_INPUTS = design.json rtl flow/config.mk flow/flow.sdc flow/synth_keep.tcl
 TPS_PLACE_INPUTS = flow/floorplan_size.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl \
   flow/pins.tcl flow/scan_stitch.tcl flow/resize_post.tcl
-TPS_CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_trim.tcl flow/scan_restitch.tcl
+TPS_CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_trim.tcl flow/scan_restitch.tcl flow/port_buffers.tcl
 TPS_ROUTE_INPUTS = scripts/ensure_swap.sh
-TPS_ECO_INPUTS = flow/eco.mk flow/eco.tcl flow/eco_extract.tcl
+TPS_ECO_INPUTS = flow/eco.mk flow/eco.tcl flow/eco_extract.tcl flow/port_buffers.tcl
 TPS_FINAL_INPUTS = flow/final_pre.tcl
 SUBMAKE = $(MAKE) --no-print-directory -f flow/flow.mk NUM_CORES=$(NUM_CORES) TPS_ROUTE_THREADS=$(TPS_ROUTE_THREADS) \
   TPS_WORK=$(TPS_WORK)
@@ -44,21 +57,21 @@ flow-place-run:
 	cp $(TPS_RESULTS)/3_6_place_repair_timing.odb $(TPS_RESULTS)/3_place.odb
 
 flow-cts:
-	$(ORFS) cts
+	$(ORFS_LATE) cts
 
 # clock tree, routing, the ECO, fill, final report and GDS from the placed database in TPS_WORK
 flow-finish:
-	$(STAGE) cts place '$(TPS_CTS_INPUTS)' -- $(ORFS) do-cts
-	$(STAGE) grt cts '' -- $(ORFS) do-5_1_grt
+	$(STAGE) cts place '$(TPS_CTS_INPUTS)' -- $(ORFS_LATE) do-cts
+	$(STAGE) grt cts '' -- $(ORFS_LATE) do-5_1_grt
 	$(STAGE) route grt '$(TPS_ROUTE_INPUTS)' -- $(SUBMAKE) flow-detail-route
 	$(STAGE) eco route '$(TPS_ECO_INPUTS)' -- $(SUBMAKE) flow-eco
 	$(STAGE) final eco '$(TPS_FINAL_INPUTS)' -- $(SUBMAKE) flow-final
 
 # fill, the final report and the GDS from the ECO's database (5_2_route)
 flow-final:
-	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
-	$(ORFS) do-finish
-	$(ORFS) do-gds
+	$(ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_LATE) do-finish
+	$(ORFS_LATE) do-gds
 
 # detailed routing, alone on the machine, with swap space beside memory when the machine is short of it
 # At 14 threads the router kept up to 10 GB in swap beside 48 GB of memory and took 2 h 10 min, against
@@ -67,14 +80,14 @@ TPS_ROUTE_MEMORY_GIB ?= 100
 TPS_ROUTE_THREADS ?= 8
 flow-detail-route:
 	bash scripts/ensure_swap.sh $(TPS_ROUTE_MEMORY_GIB)
-	LD_PRELOAD=$(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2) $(ORFS) NUM_CORES=$(TPS_ROUTE_THREADS) do-5_2_route
+	LD_PRELOAD=$(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2) $(ORFS_LATE) NUM_CORES=$(TPS_ROUTE_THREADS) do-5_2_route
 	cp $(TPS_RESULTS)/5_2_route.odb $(TPS_RESULTS)/5_2_route_routed.odb
 
 # post-route ECO: repair with extracted parasitics and an incremental route (5_2_route_routed to 5_2_route)
 flow-eco:
 	bash scripts/ensure_swap.sh $(TPS_ROUTE_MEMORY_GIB)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco_extract
-	LD_PRELOAD=$(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2) $(ORFS) NUM_CORES=$(TPS_ROUTE_THREADS) \
+	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco_extract
+	LD_PRELOAD=$(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2) $(ORFS_LATE) NUM_CORES=$(TPS_ROUTE_THREADS) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
 
 # slack and the worst paths into each unit after placement repair
