@@ -14,5 +14,4 @@ export TPS_ECO_REROUTE_PINS = u_ingress.queue_head[77]$$_DFFE_PP_/SE
 export TPS_ECO_SHIFT_INSTS = u_ingress.queue_head[77]$$_DFFE_PP_
 # further DRT-1231 stops, each met by removing that pin's net's wires
 export TPS_ECO_ROUTE_RETRIES = 3
-# sizing and buffering with an incremental detailed route after the threshold swaps
-export TPS_ECO_ROUTE ?= 1
+# TPS_ECO_ROUTE, the switch of the route step after the threshold swaps, is in flow/flow.mk.

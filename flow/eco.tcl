@@ -1,5 +1,14 @@
+# The flow runs this twice at most (flow/flow.mk): the threshold swaps alone on the routed database, then, only
+# if that leaves something open, the route step on the swapped database (TPS_ECO_INPUT, TPS_ECO_SPEF).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_routed.odb 5_1_grt.sdc
+set eco_input 5_2_route_routed.odb
+set eco_spef $::env(RESULTS_DIR)/5_2_route_eco_before.spef
+if {[env_var_exists_and_non_empty TPS_ECO_INPUT]} {
+  set eco_input $::env(TPS_ECO_INPUT)
+  set eco_spef $::env(RESULTS_DIR)/$::env(TPS_ECO_SPEF)
+}
+load_design $eco_input 5_1_grt.sdc
+source $::env(TPS_ROOT)/flow/port_buffers.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
@@ -11,7 +20,7 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 # the global router crashed reading wires (route-6's ECO, twice), so this session extracts only at its end,
 # after the database is written.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco_before.spef
+  read_spef -corner $corner $eco_spef
 }
 
 proc eco_report {label} {
@@ -149,7 +158,6 @@ if {$eco_route} {
 
   # port buffers (flow/port_buffers.tcl): the tree's post-step gives the scan_out ports theirs, so this finds none
   # unless a stage after it left a port without one
-  source $::env(TPS_ROOT)/flow/port_buffers.tcl
   set port_buffers [tps_buffer_output_ports $::env(TPS_PORT_BUFFER)]
   puts "tps eco: $port_buffers output ports buffered"
 
@@ -235,7 +243,7 @@ if {$eco_route} {
   # not keep (RSZ-0074 on route-6's database).
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco_before.spef
+    read_spef -corner $corner $eco_spef
   }
   repair_design -verbose
   # The margins are the ECO's own, so that only the paths that the extraction left short are touched.
@@ -414,3 +422,37 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco_after.spef
 }
 eco_report "after repair, extracted"
+
+# what is left open, one line for each class, for the flow's choice of the route step; an empty file when
+# nothing is
+set open {}
+set setup [worst_slack -max]
+if {$setup < 0} {
+  lappend open "setup worst slack $setup"
+}
+set hold [worst_slack -min]
+if {$hold < 0} {
+  lappend open "hold worst slack $hold"
+}
+foreach {class count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count] "unbuffered output ports" [llength [tps_unbuffered_output_ports]]] {
+  if {$count > 0} {
+    lappend open "$class $count"
+  }
+}
+set clock_pins 0
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $::env(TPS_ECO_CLOCK_SLEW_PS)
+      && ![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    incr clock_pins
+  }
+}
+if {$clock_pins > 0} {
+  lappend open "register clock pins over $::env(TPS_ECO_CLOCK_SLEW_PS) ps $clock_pins"
+}
+set file [open $::env(RESULTS_DIR)/5_2_route_eco_open.txt w]
+foreach line $open {
+  puts $file $line
+}
+close $file
+puts "tps eco: open after this pass: [expr {[llength $open] ? [join $open {; }] : {nothing}}]"

@@ -2,13 +2,16 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 TPS_WORK ?= $(CURDIR)/build/flow
 TPS_PLACED ?= 3_6_place_repair_timing.odb
-TPS_RESULTS = $(TPS_WORK)/results/asap7/tps/base
+# the design's configuration and results; another design's (a small one, to try a script) may be given
+TPS_DESIGN_CONFIG ?= $(CURDIR)/flow/config.mk
+TPS_NICKNAME ?= tps
+TPS_RESULTS = $(TPS_WORK)/results/asap7/$(TPS_NICKNAME)/base
 
 # The platform sets DONT_USE_CELLS itself, so the list is given here in full. DFFHQx4 has no scan twin.
 TPS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(TPS_WORK) NUM_CORES=$(NUM_CORES) \
+  DESIGN_CONFIG=$(TPS_DESIGN_CONFIG) WORK_HOME=$(TPS_WORK) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(TPS_DONT_USE)'
 
 # From the tree on, the resizer may resize the positive-edge scan flops (SDFH) too, to another drive or threshold
@@ -64,7 +67,7 @@ flow-finish:
 	$(STAGE) cts place '$(TPS_CTS_INPUTS)' -- $(ORFS_LATE) do-cts
 	$(STAGE) grt cts '' -- $(ORFS_LATE) do-5_1_grt
 	$(STAGE) route grt '$(TPS_ROUTE_INPUTS)' -- $(SUBMAKE) flow-detail-route
-	$(STAGE) eco route '$(TPS_ECO_INPUTS)' -- $(SUBMAKE) flow-eco
+	$(STAGE) eco route '$(TPS_ECO_INPUTS)' -- $(SUBMAKE) TPS_ECO_ROUTE=$(TPS_ECO_ROUTE) flow-eco
 	$(STAGE) final eco '$(TPS_FINAL_INPUTS)' -- $(SUBMAKE) flow-final
 
 # fill, the final report and the GDS from the ECO's database (5_2_route)
@@ -83,12 +86,30 @@ flow-detail-route:
 	LD_PRELOAD=$(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2) $(ORFS_LATE) NUM_CORES=$(TPS_ROUTE_THREADS) do-5_2_route
 	cp $(TPS_RESULTS)/5_2_route.odb $(TPS_RESULTS)/5_2_route_routed.odb
 
-# post-route ECO: repair with extracted parasitics and an incremental route (5_2_route_routed to 5_2_route)
+# post-route ECO (5_2_route_routed to 5_2_route), in two passes at most. The first swaps threshold flavours on the
+# extracted database, which keeps every wire; the second, with sizing, buffering and an incremental detailed
+# route, runs only if the first leaves a class open (5_2_route_eco_open.txt) and TPS_ECO_ROUTE is 1. Route-6's
+# route step took 1.5 h or more of detailed routing however few nets it touched.
+TPS_ECO_ROUTE ?= 1
 flow-eco:
 	bash scripts/ensure_swap.sh $(TPS_ROUTE_MEMORY_GIB)
+	rm -f $(TPS_RESULTS)/5_2_route_eco_open.txt
 	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco_extract
-	LD_PRELOAD=$(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2) $(ORFS_LATE) NUM_CORES=$(TPS_ROUTE_THREADS) \
-	  run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco_swaps TPS_ECO_ROUTE=0
+	if [ ! -s $(TPS_RESULTS)/5_2_route_eco_open.txt ]; then \
+	  echo "flow-eco: nothing open after the threshold swaps, so no route step"; \
+	elif [ "$(TPS_ECO_ROUTE)" != 1 ]; then \
+	  echo "flow-eco: open after the threshold swaps, route step off (TPS_ECO_ROUTE=$(TPS_ECO_ROUTE)):"; \
+	  cat $(TPS_RESULTS)/5_2_route_eco_open.txt; \
+	else \
+	  echo "flow-eco: open after the threshold swaps, so the route step runs:"; \
+	  cat $(TPS_RESULTS)/5_2_route_eco_open.txt; \
+	  cp $(TPS_RESULTS)/5_2_route.odb $(TPS_RESULTS)/5_2_route_swapped.odb && \
+	  cp $(TPS_RESULTS)/5_2_route_eco_after.spef $(TPS_RESULTS)/5_2_route_eco_swapped.spef && \
+	  LD_PRELOAD=$(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2) $(ORFS_LATE) NUM_CORES=$(TPS_ROUTE_THREADS) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco TPS_ECO_ROUTE=1 \
+	    TPS_ECO_INPUT=5_2_route_swapped.odb TPS_ECO_SPEF=5_2_route_eco_swapped.spef; \
+	fi
 
 # slack and the worst paths into each unit after placement repair
 flow-report:

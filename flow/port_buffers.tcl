@@ -11,6 +11,29 @@ proc tps_buffer_output_ports {master_name} {
     utl::error FLW 943 "no master $master_name for port buffers"
   }
   set count 0
+  foreach entry [tps_unbuffered_output_ports] {
+    lassign $entry bterm driver
+    set net [$bterm getNet]
+    set driver_inst [$driver getInst]
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set inner [odb::dbNet_create $block "tps_port_net_$name"]
+    set buffer [odb::dbInst_create $block $master "tps_port_buffer_$name"]
+    $driver disconnect
+    $driver connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+    lassign [$driver_inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  return $count
+}
+
+# Each output port, with its one driver, that no buffer drives.
+proc tps_unbuffered_output_ports {} {
+  set block [ord::get_db_block]
+  set ports {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial]} {
@@ -30,17 +53,7 @@ proc tps_buffer_output_ports {master_name} {
     if {[string match BUF* [[$driver_inst getMaster] getName]]} {
       continue
     }
-    set name [string map {[ _ ] _} [$bterm getName]]
-    set inner [odb::dbNet_create $block "tps_port_net_$name"]
-    set buffer [odb::dbInst_create $block $master "tps_port_buffer_$name"]
-    $driver disconnect
-    $driver connect $inner
-    [$buffer findITerm A] connect $inner
-    [$buffer findITerm Y] connect $net
-    lassign [$driver_inst getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr count
+    lappend ports [list $bterm $driver]
   }
-  return $count
+  return $ports
 }
