@@ -86,14 +86,20 @@ foreach entry $buffered {
 }
 
 # clock leaves at the centre of their sinks
-# Route-6's tree left four leaf buffers of the gated BIST clock 55 um east of the centre of their registers, and
-# those leaf wires put 19 register clock pins over the specification's 60 ps clock slew after routing (74.4 ps
-# at TT, 78.9 ps at SS); a stronger driver does not shorten the wire. Each buffer that drives register clock
-# pins only, and sits more than TPS_CLOCK_LEAF_OFFSET_UM (Manhattan) from their centre, moves there; the
-# detailed placement after the tree's edits makes it legal, and the balancing below measures the moved tree.
+# Route-6's tree left four leaf buffers of the gated BIST clock (clkbuf_4_12..15_0_bist_clk) at the east end of
+# sinks that spread 70 um to the west, and those leaf wires put 19 register clock pins over the
+# specification's 60 ps clock slew after routing (74.4 ps at TT, 78.9 ps at SS); a stronger driver does not
+# shorten the wire. Their centroid lies within 20 um of the buffer, since most sinks sit beside it, so the
+# farthest sink decides: each buffer that drives register clock pins only, with a sink further than
+# TPS_CLOCK_LEAF_REACH_UM (Manhattan, centre to centre) from it, moves to the centre of its sinks' bounding box,
+# which halves that reach; the tree's dummy loads beside it move with it. Route-6's BIST leaves carried such a
+# load beside them, and in this database all their registers lay 50 to 70 um west. The detailed placement after
+# the tree's edits makes the moves legal, and the balancing below measures the moved tree. The tree clusters
+# sinks within 30 um, so its other leaves stay.
 proc tps_center_clock_leaves {limit_um} {
   set block [ord::get_db_block]
-  set limit [expr {round($limit_um * [$block getDbUnitsPerMicron])}]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {round($limit_um * $dbu)}]
   set leaves 0
   set moved 0
   foreach inst [$block getInsts] {
@@ -104,48 +110,82 @@ proc tps_center_clock_leaves {limit_um} {
     if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
       continue
     }
-    set sx 0
-    set sy 0
-    set sinks 0
+    set points {}
+    set dummies {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
       }
       set load [$iterm getInst]
       set master [$load getMaster]
+      if {[tps_dummy_load $load]} {
+        lappend dummies $load
+        continue
+      }
       if {![$master isSequential] || [$master isBlock] || [[$iterm getMTerm] getName] ne "CLK"} {
-        set sinks 0
+        set points {}
         break
       }
       set box [$load getBBox]
-      incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
-      incr sinks
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
-    if {$sinks == 0} {
+    if {[llength $points] == 0} {
       continue
     }
     incr leaves
     set box [$inst getBBox]
-    set x [expr {$sx / $sinks}]
-    set y [expr {$sy / $sinks}]
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-    if {$distance <= $limit} {
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set reach 0
+    set xs {}
+    set ys {}
+    foreach point $points {
+      lassign $point x y
+      set reach [expr {max($reach, abs($x - $cx) + abs($y - $cy))}]
+      lappend xs $x
+      lappend ys $y
+    }
+    if {$reach <= $limit} {
       continue
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set after 0
+    foreach point $points {
+      lassign $point px py
+      set after [expr {max($after, abs($px - $x) + abs($py - $y))}]
     }
     set master [$inst getMaster]
     set x0 [expr {$x - [$master getWidth] / 2}]
     set y0 [expr {$y - [$master getHeight] / 2}]
-    puts [format "tps clock: leaf %s (%d sinks) %.1f um from their centre, moved to %.2f %.2f um" [$inst getName] \
-      $sinks [expr {double($distance) / [$block getDbUnitsPerMicron]}] [expr {double($x0) / [$block getDbUnitsPerMicron]}] \
-      [expr {double($y0) / [$block getDbUnitsPerMicron]}]]
+    puts [format "tps clock: leaf %s (%d sinks) reached %.1f um, moved to %.2f %.2f um, reaches %.1f um" \
+      [$inst getName] [llength $points] [expr {double($reach) / $dbu}] [expr {double($x0) / $dbu}] \
+      [expr {double($y0) / $dbu}] [expr {double($after) / $dbu}]]
     $inst setPlacementStatus PLACED
     $inst setLocation $x0 $y0
+    foreach dummy $dummies {
+      $dummy setPlacementStatus PLACED
+      $dummy setLocation $x0 $y0
+    }
     incr moved
   }
   puts "tps clock: $moved of $leaves register leaf buffers moved to the centre of their sinks"
 }
-tps_center_clock_leaves $::env(TPS_CLOCK_LEAF_OFFSET_UM)
+
+# A dummy load that the tree builder adds beside a driver to balance it (clkload*): a cell whose outputs drive
+# nothing. It moves with its driver.
+proc tps_dummy_load {inst} {
+  if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+tps_center_clock_leaves $::env(TPS_CLOCK_LEAF_REACH_UM)
 
 # gated trees balanced
 # The tree builder builds the tree behind each root-level gate on its own, so small gates' trees arrive

@@ -21,11 +21,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 TPS_DONT_USE_LATE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 # the master of the output port buffers that the tree's post-step and the ECO add (flow/port_buffers.tcl)
 TPS_PORT_BUFFER = BUFx2_ASAP7_75t_L
-# A register leaf buffer of the tree further than this from the centre of its sinks moves there (cts_post.tcl);
-# the tree clusters sinks within 30 um.
-TPS_CLOCK_LEAF_OFFSET_UM = 20
+# A register leaf buffer of the tree with a sink further than this moves to the centre of its sinks
+# (cts_post.tcl); the tree clusters sinks within 30 um.
+TPS_CLOCK_LEAF_REACH_UM = 35
 ORFS_LATE = $(ORFS) DONT_USE_CELLS='$(TPS_DONT_USE_LATE)' TPS_PORT_BUFFER=$(TPS_PORT_BUFFER) \
-  TPS_CLOCK_LEAF_OFFSET_UM=$(TPS_CLOCK_LEAF_OFFSET_UM)
+  TPS_CLOCK_LEAF_REACH_UM=$(TPS_CLOCK_LEAF_REACH_UM)
 
 .PHONY: flow-synth flow-place flow-place-run flow-cts flow-finish flow-final flow-eco flow-detail-route flow-report \
   flow-check flow-ci cell-count
