@@ -279,26 +279,36 @@ Found in implementation
        runs/route-7.rst
    * - I9
      - 19 register clock pins of the BIST clock were over the 60 ps clock
-       slew at TT (74.4 ps worst, run route-6): the tree put four leaf
-       buffers of the gated BIST clock at one spot, at the east end of sinks
-       that spread 70 um to the west. The wire sets the slew (78.9 ps at SS
-       against 74.4 at TT), so a larger driver would not mend it.
+       slew at TT (74.4 ps worst, run route-6). The BIST clock's level-4
+       leaf buffers (``clkbuf_4_8`` to ``_15_0_bist_clk``) sat where the
+       tree branches, 50 to 85 um from all their registers, each with the
+       tree's dummy load (``clkload*``) beside it, so the leaf wire sets the
+       slew (78.9 ps at SS against 74.4 at TT) and a larger driver would not
+       mend it. A first test on the distance to the sinks' centroid missed
+       them, since it stopped at the dummy load.
      - medium
-     - The ECO moves the driver of each register clock pin over 60 ps at
-       the slow corner to the centre of its sinks
-       (``TPS_ECO_CLOCK_SLEW_PS``).
-     - ECO of run route-7; sign-off ``clocks``.
-     - see runs/route-7.rst
+     - The tree's post-step moves each leaf buffer whose farthest register
+       is over ``TPS_CLOCK_LEAF_REACH_UM`` (35 um) away to the centre of its
+       sinks' box, with its dummy load, before the gated trees are balanced.
+       The ECO still moves the driver of any register clock pin over 60 ps
+       at SS, but only in its route step.
+     - Tree of run route-8: 13 of 1,616 leaves moved, the BIST ones to
+       within 2.5 to 17 um of their registers; placement estimate at SS;
+       sign-off ``clocks`` on the final database.
+     - register clock slew at most 40.7 ps at SS (89.7 ps before the move)
+       by the placement estimate; sign-off not yet run
    * - I10
      - The stitch adds each chain end's ``test_mode`` gate after the flow
        has buffered the ports, so the 16 ``scan_out`` ports were driven by
        their AND gates and sign-off's electrical check failed
        (``port_buffers``).
      - low
-     - The ECO gives every output port driven by anything but a buffer a
-       port buffer of the flow's own master (``TPS_ECO_PORT_BUFFER``).
-     - ECO of run route-7; sign-off ``electrical``.
-     - see runs/route-7.rst
+     - The tree's post-step, after the restitch, gives every output port
+       driven by anything but a buffer a port buffer of the flow's own
+       master (``flow/port_buffers.tcl``, ``TPS_PORT_BUFFER``); the ECO
+       runs the same procedure and finds none.
+     - Tree of run route-8; sign-off ``electrical`` on the final database.
+     - 16 ports buffered at the tree; sign-off not yet run
    * - I11
      - With the port buffers, the clock moves and the timing repair in one
        incremental window of the global router, the router crashed in its
@@ -311,3 +321,34 @@ Found in implementation
      - Both windows ran to their end with the ECO's own cells (test run
        before route-7's ECO, and route-7's ECO itself).
      - passes
+   * - I12
+     - Route-6's last two setup misses (-6.1 ps extracted) ended on LVT scan
+       flops behind SLVT logic. The flow's don't-use list bars every scan
+       flop (``SDF*``), since the scan swap places them, so no repair
+       before routing could swap or size those flops; only the ECO's own
+       swap reached them (-1.8 ps left).
+     - medium
+     - From the tree on, the don't-use list leaves out the positive-edge
+       scan flops (``SDFH*``, ``flow/flow.mk``); ``SDFL``, clocked on the
+       falling edge, stays barred. The tree's post-step stops if the repair
+       changes the register set.
+     - Tree of run route-8.
+     - 361 scan flops resized or swapped by the tree's repair, register set
+       unchanged; setup +15.05 ps after it (route-5: +8.0)
+   * - I13
+     - The ECO's route step ran 1.5 h or more of detailed routing on this
+       die however few nets it touched, and it runs whenever it is on, even
+       when the threshold swaps leave nothing open.
+     - medium
+     - The ECO runs in two passes (``flow/flow.mk``): the threshold swaps on
+       the routed database, then the route step on the swapped database
+       only if ``5_2_route_eco_open.txt`` lists a class still open (setup,
+       hold, slew, capacitance, fanout, unbuffered output ports or register
+       clock pins over the clock slew).
+     - Each branch run on a routed ASAP7 ``gcd``: setup open, route step
+       runs; nothing open, no route step; open with the step off. The clock
+       class was seen to trip with a 5 ps limit.
+     - passes on ``gcd``. On that design the route step itself stopped with
+       RSZ-0074 in its repair (a buffer tree built from global routes), as
+       it did before the split; listed as a weakness
+
