@@ -23,8 +23,11 @@ port, and the parent times its own drivers.
 File                   Contents
 ====================== ====================================================================
 ``6_final.gds``        Layout, top cell ``tps``, pin labels on the pin layers
-``6_final.v``          Netlist of the final database
-``6_final.spef``       Extracted parasitics
+``6_final.v``          Netlist of the final database, physical cells (taps, fill, decap) included
+``6_final_logic.v``    The same netlist without physical cells (``flow/netlist_logic.tcl``: every
+                       instance whose master has only supply pins is left out)
+``6_final.spef``       Extracted parasitics; ASAP7 has one set of extraction rules, so this one
+                       file serves the slow, typical and fast corners
 ``tps.lef``            Abstract: outline, pins, supply pins, obstruction on M1 to M9
 ``tps_slow.lib``       Timing model, SS 0.63 V 100 C
 ``tps_typical.lib``    Timing model, typical corner
@@ -50,11 +53,13 @@ register nearest the mean clock arrival. The chip level needs that file, or
 its own reference, to read them.
 
 ``scripts/check_views.sh VIEWS`` reads a views folder back. It fails on a
-missing file, checks that the LEF, the three Liberty views, the netlist and
+missing file, checks that the LEF, the three Liberty views, both netlists and
 the GDS labels of the top cell carry the same pins with the same directions
 and layers, loads the LEF and each Liberty in OpenROAD under a parent netlist
-that instantiates the block, and times the slow model against the port
-budgets below in func mode. ``make views`` runs it as its last step.
+that instantiates the block, and times each corner's model, setup and hold,
+against the port budgets below in func mode, with an ideal parent clock.
+``make views`` runs it as its last step; ``tests/views/bad_inputs.sh VIEWS``
+shows it failing on broken copies of a views folder.
 
 Pins
 ----

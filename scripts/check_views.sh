@@ -14,7 +14,7 @@ corners="slow typical fast"
 
 # files
 missing=0
-for file in tps.lef 6_final.gds 6_final.v 6_final.spef constraints/func.sdc constraints/shift.sdc \
+for file in tps.lef 6_final.gds 6_final.v 6_final_logic.v 6_final.spef constraints/func.sdc constraints/shift.sdc \
   constraints/capture.sdc constraints/bist.sdc $(for corner in $corners; do echo tps_$corner.lib; done); do
   if [[ ! -s $views/$file ]]; then
     echo "FAIL files: $file missing or empty"
@@ -78,21 +78,44 @@ for corner in corners:
         del pins[name]
     libs[corner] = pins
 
-# netlist
-with open(f"{views}/6_final.v") as stream:
-    header = ""
-    for line in stream:
-        if re.match(r"\s*(wire|reg|\w+\s+\S+\s*\()", line) and ";" in header:
-            break
-        header += line
-netlist = {}
-modules = re.findall(r"^module (\w+)", header, re.M)
-if modules[:1] != ["tps"]:
-    failures.append(f"netlist: first module {modules[:1]}, expected tps")
-for direction, msb, lsb, names in re.findall(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);", header, re.M):
-    for name in names.replace(",", " ").split():
-        for bit in bits(name, msb, lsb) if msb else [name]:
-            netlist[bit] = direction
+# netlists: 6_final.v with the physical cells, 6_final_logic.v without them
+def read_netlist(path):
+    with open(path) as stream:
+        header = ""
+        for line in stream:
+            if re.match(r"\s*(wire|reg|\w+\s+\S+\s*\()", line) and ";" in header:
+                break
+            header += line
+        masters = {}
+        for line in stream:
+            match = re.match(r"\s*(\w+)\s+\S+\s*\(", line)
+            if match and match.group(1) not in ("module", "wire", "input", "output", "inout", "assign"):
+                masters[match.group(1)] = masters.get(match.group(1), 0) + 1
+    directions = {}
+    modules = re.findall(r"^module (\w+)", header, re.M)
+    if modules[:1] != ["tps"]:
+        failures.append(f"netlist {path.rsplit('/', 1)[-1]}: first module {modules[:1]}, expected tps")
+    for direction, msb, lsb, names in re.findall(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);",
+                                                 header, re.M):
+        for name in names.replace(",", " ").split():
+            for bit in bits(name, msb, lsb) if msb else [name]:
+                directions[bit] = direction
+    return header, directions, masters
+
+
+header, netlist, full_masters = read_netlist(f"{views}/6_final.v")
+_, logic_netlist, logic_masters = read_netlist(f"{views}/6_final_logic.v")
+physical = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+left = sorted(name for name in logic_masters if physical.match(name))
+if left:
+    failures.append(f"netlist 6_final_logic.v: physical cells left in ({' '.join(left[:4])})")
+if not any(physical.match(name) for name in full_masters):
+    failures.append("netlist 6_final.v: no physical cell (tap, fill, decap): not the final database's netlist")
+differ = sorted(name for name in set(full_masters) | set(logic_masters)
+                if not physical.match(name) and full_masters.get(name) != logic_masters.get(name))
+if differ:
+    failures.append(f"netlist: the two netlists differ in {len(differ)} logic masters ({' '.join(differ[:4])})")
+print(f"netlists: {sum(full_masters.values())} instances with physical cells, {sum(logic_masters.values())} without")
 
 # gds
 layout = db.Layout()
@@ -121,6 +144,7 @@ compare("gds", set(gds) - supplies, lef)
 if not supplies or not supplies <= set(gds):
     failures.append(f"pins: supply pins {sorted(supplies)} of the lef not all labelled in the gds")
 compare("netlist", netlist, lef)
+compare("logic netlist", logic_netlist, lef)
 for corner, pins in libs.items():
     compare(f"liberty {corner}", pins, lef)
 
@@ -151,10 +175,11 @@ limits = tomllib.load(open(limits_path, "rb"))
 clock = next(entry for entry in limits["timing"]["clock"] if "func" in entry["modes"])
 port_limits = limits["timing"]["port"]
 # Without clock tree path arcs on clk the timer can't refer the model's arcs to the registers' clock.
-text = open(f"{views}/tps_slow.lib").read()
-for kind in ("min", "max"):
-    if not re.search(kind + r"_clock_tree_path;", text):
-        failures.append(f"budgets: tps_slow.lib has no {kind}_clock_tree_path arc on clk")
+for corner in corners:
+    text = open(f"{views}/tps_{corner}.lib").read()
+    for kind in ("min", "max"):
+        if not re.search(kind + r"_clock_tree_path;", text):
+            failures.append(f"budgets: tps_{corner}.lib has no {kind}_clock_tree_path arc on clk")
 with open(f"{work}/budgets.tcl", "w") as stream:
     stream.write(f"set period {clock['period_ns'] * 1000:.1f}\n")
     stream.write(f"set hold_uncertainty {clock['uncertainty_ns'][0] * 1000:.1f}\n")

@@ -28,9 +28,7 @@ if {$open || $joined != $ports} {
 }
 puts "load: $corner done"
 
-if {$corner ne "slow"} { exit }
-
-# port budgets in func mode
+# port budgets in func mode, setup and hold, with each corner's model
 # The clock stays ideal. The timer then takes the model's clock tree path arcs off its setup, hold and
 # clock-to-output arcs, so the external delays count from the registers' clock as the budgets do.
 source budgets.tcl
@@ -78,12 +76,12 @@ foreach budget $budgets {
     }
     set check [expr {$side eq "max" ? "setup" : "hold"}]
     set shown [expr {$worst eq "" ? "none" : [format "%.1f ps" $worst]}]
-    puts "budget: $pattern $check, [expr {[llength $inputs] + [llength $outputs]}] ports, worst slack $shown at $worst_port"
+    puts "budget: $corner $pattern $check, [expr {[llength $inputs] + [llength $outputs]}] ports, worst slack $shown at $worst_port"
     if {[llength $untimed]} {
-      puts "FAIL budget $pattern $check: no arc at [llength $untimed] ports ([lrange $untimed 0 5])"
+      puts "FAIL budget $corner $pattern $check: no arc at [llength $untimed] ports ([lrange $untimed 0 5])"
     }
     if {$misses} {
-      puts "FAIL budget $pattern $check: $misses ports over the budget"
+      puts "FAIL budget $corner $pattern $check: $misses ports over the budget"
     }
   }
 }
