@@ -22,3 +22,4 @@ parasitics). Records of the runs are beside this file.
 | route-6 | 8c9aeda (route-5 repeated from synthesis), flow of fe29618 to detailed routing, ECO of c0cea2f | GDS, views; sign-off in --only parts | -1.8 (sign-off, extracted, SS, after the ECO; -6.1 before it) | -0.0019 | passes in all four modes (shift after 401fadd) | 0 (global routing) | 0 after detailed routing; sign-off DRC and LVS pass on the ECO rerun that keeps the router's patches | 198,357 before fill | 58.0% final | route-6.rst |
 | route-7 | 8c9aeda (route-6's routed database), ECO of 79d391b; whole sign-off run on route-6's final database | whole sign-off run (route-6 final); ECO in detailed routing when recorded | -1.8 (whole run, route-6 final); +5.4 estimated by the ECO's repair | -0.0019 | +4.3 (whole run) | | route-6 final: drc and lvs pass in the whole run; the ECO's route passed the DRT-1231 window at 4 threads | 198,357 before fill (route-6) | | route-7.rst |
 | route-8 | 8c9aeda, flow of 1ce4a0a (tree-step leaf moves, port buffers, SDFH resizable from the tree, two-pass ECO) | global routing; detailed routing lost with the build folder | +15.05 after the tree's repair; -8.82 at global routing (6 endpoints) | -0.023 (global routing) | 0 failing at global routing (1,844 buffers) | 0 (global routing) | not routed | | | route-8.rst |
+| place-7 | 8c9aeda, flow of 062888d with `SDFH*` resizable in placement | stopped in global placement's first timing-driven repair after 55 minutes (the release run's whole global placement: 569 s) | none | | not run | | not routed | | | place-7.rst |
