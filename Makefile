@@ -45,14 +45,23 @@ ci-flow: flow-place
 	signoff run signoff/tps.toml -j $(NUM_CORES) --early $(TPS_RESULTS)/$(TPS_PLACED) --out build/signoff_early
 
 # the level from a clean checkout to GDS, then sign-off and the own layout checks; outside CI
-signoff: flow-place flow-finish views
-	signoff run signoff/tps.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/tps || true
+# The whole sign-off run starts as soon as the final database exists; the views and the own scripts run beside
+# it (a few threads each), and the target waits for the run and prints its last lines.
+signoff: flow-place flow-finish
+	mkdir -p build/signoff
+	signoff run signoff/tps.toml -j $(SIGNOFF_THREADS) --record --out build/signoff/tps > build/signoff/tps.log 2>&1 &
+	run=$$!
+	status=0
+	$(MAKE) --no-print-directory views || status=1
 	bash scripts/own_check.sh check_clocks $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clocks.tcl \
-	  RUN_LOG_NAME_STEM=check_clocks TPS_DB=$(TPS_RESULTS)/6_final.odb
+	  RUN_LOG_NAME_STEM=check_clocks TPS_DB=$(TPS_RESULTS)/6_final.odb || status=1
 	TPS_DB=$(TPS_RESULTS)/6_final.odb bash scripts/own_check.sh check_layout \
-	  openroad -exit -threads 2 scripts/check_layout.tcl
-	bash scripts/own_check.sh scan_shift bash scripts/scan_shift.sh $(TPS_RESULTS)/6_final.odb
-	bash scripts/own_check.sh check_idle_power bash scripts/check_idle_power.sh
+	  openroad -exit -threads 2 scripts/check_layout.tcl || status=1
+	bash scripts/own_check.sh scan_shift bash scripts/scan_shift.sh $(TPS_RESULTS)/6_final.odb || status=1
+	bash scripts/own_check.sh check_idle_power bash scripts/check_idle_power.sh || status=1
+	wait $$run || true
+	tail -40 build/signoff/tps.log
+	exit $$status
 
 # hand-off views into build/views: GDS, abstract LEF, netlist, SPEF, one Liberty a corner and the SDC of
 # each mode, which read the shared files beside them from the folder above

@@ -2,7 +2,8 @@
 # Runs one flow stage unless its inputs are those of its last run.
 # usage: stage.sh STAMPS NAME PREVIOUS 'INPUT...' -- COMMAND...
 # The stage's key is a SHA-256 over the key of the stage before it (PREVIOUS, or - for the first), the content
-# of each INPUT file or folder, the tool versions and the command line. A stage whose stamp (STAMPS/NAME)
+# of each INPUT file or folder, the tool versions and the command line (with the checkout's path, the current
+# folder, replaced by '.'). A stage whose stamp (STAMPS/NAME)
 # holds that key is not run again, so a build folder kept from an earlier session resumes at the first stage
 # whose inputs changed, whatever the files' dates. The stamp is removed before the stage runs and written only
 # when it ends without error, so an interrupted stage runs again.
@@ -32,7 +33,9 @@ key=$(
   done
   openroad -version 2>&1 | head -1
   yosys -V 2>&1 | head -1
-  printf '%s\n' "$@"
+  # the checkout's own path is left out, so that a build folder kept from another checkout of the same files
+  # resumes there too
+  printf '%s\n' "$@" | sed -e "s#$(pwd -P)#.#g" -e "s#$(pwd)#.#g"
 ) || exit $?
 key=$(printf '%s' "$key" | sha256sum | cut -d' ' -f1)
 if [ -s "$stamps/$name" ] && [ "$(cat "$stamps/$name")" = "$key" ]; then

@@ -51,3 +51,15 @@ def test_missing_previous_stamp_or_input_fails(tmp_path):
     assert stage(tmp_path, "two", "one", "in", "echo", "ran").returncode != 0
     missing = stage(tmp_path, "one", "-", "absent", "echo", "ran")
     assert missing.returncode != 0 and "ran" not in missing.stdout
+
+
+def test_checkout_path_is_not_part_of_the_key(tmp_path):
+    stamps = tmp_path / "stamps"
+    for checkout in ("a", "b"):
+        (tmp_path / checkout).mkdir()
+        (tmp_path / checkout / "in").write_text("same")
+    runs = [subprocess.run(["bash", str(STAGE), str(stamps), "one", "-", "in", "--", "echo", "ran",
+                            str(tmp_path / checkout / "build")],
+                           capture_output=True, text=True, cwd=tmp_path / checkout) for checkout in ("a", "b")]
+    assert "ran" in runs[0].stdout
+    assert "not run again" in runs[1].stdout
