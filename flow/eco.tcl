@@ -44,11 +44,14 @@ foreach inst [$block getInsts] {
 # them. With the route step the router's incremental mode starts here, before any change, since starting it after
 # the swaps crashed in the router's net setup (route-6's ECO); the nets it drops are then routed again.
 set eco_route [expr {[env_var_exists_and_non_empty TPS_ECO_ROUTE] && $::env(TPS_ECO_ROUTE)}]
+# The resizer's own threshold swaps run only in the route step: outside the router's incremental mode, the
+# resizer's first swap stopped the session (signal 11 in GlobalRouter::addDirtyNet, called from the database's
+# callback on swapMaster; route-9's swap pass). The footprint-equal swaps below serve the swap pass.
 if {$eco_route} {
   global_route -start_incremental
+  repair_timing -setup -sequence vt_swap -setup_margin $::env(TPS_ECO_SETUP_MARGIN) -skip_last_gasp \
+    -repair_tns $::env(TNS_END_PERCENT) -verbose
 }
-repair_timing -setup -sequence vt_swap -setup_margin $::env(TPS_ECO_SETUP_MARGIN) -skip_last_gasp \
-  -repair_tns $::env(TNS_END_PERCENT) -verbose
 
 # footprint-equal swaps that the resizer leaves out
 # The resizer's threshold swaps keep registers (the scan flops are on the don't-use list, since the scan swap
