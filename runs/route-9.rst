@@ -23,6 +23,57 @@ tree                13:26        14:00        13 of 1,616 leaves moved, 48 trim 
                                               buffers (-23.84 ps left within the 20 ps margin), +15.05 /
                                               -22.67 ps after legalization; 25,283 registers kept, 361
                                               scan flops resized or swapped
+global routing      14:00        14:56        no overflow (M2 43.96%, M3 33.96% used), 1.295 m; pin access
+                                              534 s; repair_design 111 slew pins (58 resized, 152
+                                              buffers); setup repair of 593 endpoints to +2.975 ps
+                                              (1,336 resized, 996 threshold swaps, 63 buffers, 10
+                                              clones, 135 pin swaps), 1,844 hold buffers, 2,316 s in
+                                              all; stage report WNS -8.82 ps, TNS -22.71 ps
+detailed routing    15:00        17:04        8 threads, alone; 2 h 8 min (routing 1 h 57 min 33 s);
+                                              violations 58,236 / 7,123 / 4,694 / 168 / 5 / 0 after
+                                              the six passes; 1.006 m of wire; peak 47,831 MB resident
+                                              (48,979 MB by the shell's count) with 53 GiB of swap file
+                                              added by the swap step, about 2 GB of it used
+ECO, swap pass      17:04        17:15        stopped, see below
 =================== ============ ============ ==========================================================
 
-Through the tree, every figure repeats route-8's.
+Through global routing, every figure repeats route-8's.
+
+Extracted, before the ECO
+-------------------------
+
+The ECO's own session reads the routed database with its extracted parasitics (``5_2_route_eco_before.spef``)
+at every corner::
+
+    tps eco: before repair, extracted
+    worst slack max 2.9
+    worst slack min 1.5
+    tns max 0.0
+    _186463_/B                            320.00  320.40   -0.40 (VIOLATED)
+    ... 7 slew pins in all, at most 0.40 ps over 320 ps
+
+So setup (+2.9 ps) and hold (+1.5 ps) pass before any ECO change, where route-6 read -6.1 ps at the same
+point; 20 ps better than global routing's -8.82 ps. Seven pins miss the slew limit by 0.07 to 0.40 ps.
+
+The ECO's crash
+---------------
+
+The swap pass (``TPS_ECO_ROUTE=0``) stopped at the resizer's first threshold swap::
+
+    [INFO RSZ-0100] Repair move sequence: VTSwapSpeed
+    [INFO RSZ-0094] Found 1 endpoints with setup violations.
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+     3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+     4# odb::dbInst::swapMaster(odb::dbMaster*)
+     5# rsz::BaseMove::replaceCell(sta::Instance*, sta::LibertyCell const*)
+     6# rsz::VTSwapSpeedMove::doMove(sta::Path const*, float)
+
+The one endpoint is within the ECO's setup margin, not failing. Route-6's swap pass ran the same call but found
+nothing to swap. The swap reaches the global router's database callback although no incremental global
+routing was started in that session, and the router holds no routes there. The fix (commit 6324a6d): the
+resizer's threshold swaps run only in the route step, which starts the router's incremental mode first. The
+swap pass keeps its own footprint-equal swaps (``replace_cell`` on failing setup paths and on drivers of slew
+misses). The stopped make left the ``eco`` stage without a stamp. The swap pass and the final stages then ran
+by hand in the clone (``make -f flow/flow.mk flow-eco TPS_ECO_ROUTE=0``, then ``flow-final``), with eco.tcl of
+6324a6d copied in.
