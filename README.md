@@ -58,11 +58,16 @@ mutants checks, run on the frozen RTL and bench at commit b864cea
 
 ## Closed and open
 
-The block is not signed off. The whole sign-off run on route-6's final
-database (runs/route-7.rst) passed 25 checks and left slack, clocks and
-electrical open, each under its row in signoff/pending; it failed only on
-the project's own row for the missing whole run, which that run closed and
-which is removed.
+The block is not signed off. The release run (route-9, runs/route-9.rst)
+rebuilt the frozen RTL from an empty build folder in a clean clone of
+commit 1ce4a0a, through detailed routing with no violation, and its
+post-route ECO found nothing open by the flow's own extracted timing: setup
++2.9 ps and hold +1.5 ps at every corner, no slew, capacitance or fanout
+miss after one SLVT swap, every output port buffered, and no register clock
+pin over 60 ps. No route step was needed. The whole sign-off run on its
+final database had started but not finished when this landed, so the three
+rows that route-6's whole run left open (slack, clocks, electrical) stay in
+signoff/pending with route-9's figures until sign-off judges them.
 
 Closed: the specification, interface, integration notes and review table;
 the bit-exact model with its float reference and width study; the full RTL
@@ -73,54 +78,49 @@ power-up runs; the BIST fault bench (a coupling fault in a two-port macro and
 a stuck-at fault in a single-port macro each set only that macro's fail
 bit, read back through BIST_FAIL, STATUS and BIST_CYCLES); the clock tree
 with the macros on the register tree, the gates' trees balanced, early
-leaves delayed, and the scan chains stitched again in leaf order with a
-`test_mode` gate at each chain end; a synthesis that keeps flop names. On
-route-6's final database: the comparison with the RTL, equivalence, size,
-structure, crossings and the gate-level bench (every macro passing BIST);
-placement, grid, power, macros, corners, parasitics and static IR drop;
+leaves delayed, far leaf buffers moved to their sinks' centre, and the scan
+chains stitched again in leaf order with a `test_mode` gate and a port
+buffer at each chain end; a synthesis that keeps flop names. On route-6's
+final database, in the whole run of route-7: the comparison with the RTL,
+equivalence, size, structure, crossings and the gate-level bench (every
+macro passing BIST); placement, grid, power, macros, corners, parasitics
+and static IR drop; DRC, LVS and the router check; hold in all four modes;
 register skew, port arrival, utilization, SLVT share, chains, scan shift and
-idle power at 12.7% of full load (own scripts); DRC, LVS and the router check on the ECO rerun, whose
-database keeps the router's patches; hold in all four modes; the hand-off views from the rerun's
-final database, read back by `scripts/check_views.sh` (pins agree in LEF,
-Liberty, netlist and GDS, port budgets met by 140 ps or more).
+idle power at 12.7% of full load (own scripts).
 
 Open (each in signoff/pending with its figure):
 
-- Setup misses by 1.8 ps at the slow corner on two MAC-sum endpoints of the
-  whitening solve whose logic is all SLVT already. The ECO's sizing and
-  routing step mends it by its own estimate (+5.4 ps with 5 buffers, 1
-  threshold swap and 3 pin swaps). Seven tries failed (RSZ-0074 once, global
-  router crashes three times, DRT-1231 three times on one flop's scan-enable
-  pin, once with that pin's net unrouted); the eighth (route-7, commit
-  79d391b) moves that flop two sites aside, passed the point where the
-  others stopped, and was still in detailed routing when this landed.
-- Clock slew: 19 register clock pins over 60 ps at the typical corner,
-  worst 74.4 ps. They hang on four leaf buffers of the gated BIST clock
-  that the tree put 55 um east of their sinks' centre; the wire sets the
-  slew. The ECO of route-7 moves those leaves to their sinks' centre.
-- Slew: 5 pins at the fast corner, up to 1.3 ps over, on one scan-enable
-  net whose wire sets the slew, and the 16 `scan_out` ports without a port
-  buffer after their chain-end gate (sign-off electrical). The ECO of
-  route-7 adds a slew buffer and the 16 port buffers.
+- Setup, clock slew and electrical: sign-off's verdict on route-9's final
+  database. Route-6's whole run read setup -1.8 ps, 19 register clock pins
+  over 60 ps at TT and 5 slew pins up to 1.3 ps over with 16 unbuffered
+  `scan_out` ports; route-9 carries the fixes (leaf moves and port buffers
+  at the tree, scan flops resizable from the tree, two-pass ECO) and the
+  flow's extracted timing finds all three classes clean.
+- The whole sign-off run: from an empty build folder the flow takes about
+  4 h 40 min to its final database (synthesis 8 min, placement 30, tree 34,
+  global routing 56, detailed routing 2 h 8 min, ECO 12, final 25), and a
+  whole sign-off run took 2 h 40 min beside other runs (route-7), so both do
+  not fit in one working session. The stages keep stamps of their inputs
+  (`scripts/stage.sh`), now without the checkout's path, so a kept build
+  folder resumes at the first stage whose inputs changed. `--release` and
+  the v1.0 tag wait for a whole run that passes.
 - The placed worst slack misses the -51 ps bar by 10 ps before the flow's
-  repair (place-6).
-- The release run from a clean checkout (`make signoff` in a clone of
-  commit 2dd3090 with an empty build folder) began in this session and had
-  reached global routing when this landed; from an empty folder it needs
-  more than one session, and its stages keep stamps of their inputs
-  (`scripts/stage.sh`), so a kept build folder resumes at the first stage
-  whose inputs changed. `--release` and the v1.0 tag wait for it.
-- Detailed routing peaks at 47.8 GB at 8 threads, so a rebuild needs the swap
-  step's file on a 47 GB machine; at 14 threads it kept up to 10 GB in swap
-  and took 2 h 10 min (route-6), so it stays at 8. From an empty build
-  folder the flow takes about 8 hours to GDS.
+  repair (place-6). Letting the resizer size scan flops during placement
+  stalled global placement's timing-driven repair (place-7), so the
+  don't-use list keeps them barred until the tree.
+- Detailed routing peaks at 47.8 GB at 8 threads (route-9), so a rebuild
+  needs the swap step's file on a 47 GB machine.
 - Weaknesses: register copies are kept apart by `(* keep *)` or inversion;
   `scripts/check_clocks.tcl` uses the sign-off command's clock-arrival
   procedures, which are not a documented interface; the fault bench is not
-  part of sign-off coverage;
-  the views check times the slow model only, against an ideal parent clock;
-  the whitening unit bench's Icarus runs take about 8 minutes each; the
-  rtl check's 212 undecided points rest on random runs only.
+  part of sign-off coverage; the views check times each corner's model
+  against an ideal parent clock; the whitening unit bench's Icarus runs take
+  about 8 minutes each; the rtl check's 212 undecided points rest on random
+  runs only; the ECO's route step stopped with RSZ-0074 on a small test
+  design (`gcd`), and its resizer swaps crash outside the router's
+  incremental mode (route-9), so the swap pass uses its own swaps; the swap
+  pass and the final stages of route-9 ran by hand after that crash, outside
+  the stamps.
 
 The block is flat, so there is no hierarchy to time flat.
 
@@ -159,6 +159,6 @@ says so in its log. CI never routes.
 | `make cases` | regenerates tests/cases from the model |
 | `make -f flow/flow.mk flow-place` | synthesis, floorplan and placement into build/flow, each stage skipped when the stamp of its inputs matches (`scripts/stage.sh`) |
 | `make cell-count` | cell count by unit into runs/cell_count.md |
-| `make -f flow/flow.mk flow-finish TPS_WORK=...` | clock tree, global routing with repair, detailed routing (8 threads, with the swap step), the post-route ECO (`flow-eco`: extraction in its own session, SLVT swaps of failing setup paths and slew drivers, then port buffers, clock-leaf moves, sizing and buffering with an incremental route; settings in flow/eco.mk), then `flow-final`: fill, final report and GDS; stamped stages as above |
-| `make signoff` | the level from a clean checkout to GDS with the ECO, then `signoff run --record` and the own checks (outside CI) |
-| `make views` | hand-off views into build/views (GDS, abstract LEF, Liberty for each corner in a session of its own, netlist, SPEF, the SDC of each mode), read back by `scripts/check_views.sh` |
+| `make -f flow/flow.mk flow-finish TPS_WORK=...` | clock tree, global routing with repair, detailed routing (8 threads, with the swap step), the post-route ECO (`flow-eco`: extraction in its own session, SLVT swaps of failing setup paths and slew drivers, then, only if a class is still open, port buffers, clock-leaf moves, sizing and buffering with an incremental route; settings in flow/eco.mk), then `flow-final`: fill, final report and GDS; stamped stages as above |
+| `make signoff` | the level from a clean checkout to GDS with the ECO, then `signoff run --record` as soon as the final database exists, with the views and the own checks beside it (outside CI; it waits for the run) |
+| `make views` | hand-off views into build/views (GDS, abstract LEF, Liberty for each corner in a session of its own, the netlist with and without physical cells, SPEF, the SDC of each mode), read back by `scripts/check_views.sh`; `tests/views/bad_inputs.sh build/views` shows that check failing on broken copies |
