@@ -77,3 +77,43 @@ swap pass keeps its own footprint-equal swaps (``replace_cell`` on failing setup
 misses). The stopped make left the ``eco`` stage without a stamp. The swap pass and the final stages then ran
 by hand in the clone (``make -f flow/flow.mk flow-eco TPS_ECO_ROUTE=0``, then ``flow-final``), with eco.tcl of
 6324a6d copied in.
+
+ECO swap pass and final stages, by hand
+---------------------------------------
+
+``flow-eco`` with ``TPS_ECO_ROUTE=0`` (17:16 to 17:28; the extraction session again, then the swap pass)::
+
+    tps eco: 0 cells on failing setup paths swapped to SLVT
+    tps eco: 1 drivers of slew misses swapped to SLVT
+    tps eco: 1 cells swapped to another threshold flavour
+    tps eco: after repair, extracted
+    worst slack max 2.9
+    worst slack min 1.5
+    tns max 0.0
+    tps eco: open after this pass: nothing
+    flow-eco: nothing open after the threshold swaps, so no route step
+
+Nothing open means, by the flow's timing with the ECO's own extraction at the slow, typical and fast corners
+and the flow's constraints: setup and hold not negative, no slew, capacitance or fanout miss, every output port
+driven by a buffer, and no register clock pin over 60 ps. So the route step, whose setting would have let it
+run, had nothing to do. ``flow-final`` (fill, final report, GDS) followed, 17:28 to 17:50. Final report at SS
+with extracted parasitics::
+
+    worst slack max 2.93
+    tns max 0.00
+    max slew violation count 0
+    max fanout violation count 0
+    max cap violation count 0
+    setup violation count 0
+    hold violation count 0
+    Design area 32742 um^2 58% utilization.
+
+189,746 instances besides 217,434 fill and 8,010 tap cells (route-6: 198,357 before fill): 25,273 flops, 10
+clock gates, 15 macros, 1,998 clock buffers and 342 clock inverters, 27,489 repair buffers. The routed picture
+is ``route-9.png`` (the final report's routing view, scaled to 640 pixels).
+
+Total from the empty build folder to GDS: 5 h 2 min, of which about 12 minutes were the ECO's crashed first
+try and 8 minutes the lost ``eco`` stage restart.
+
+The whole sign-off run (``signoff run signoff/tps.toml -j 8 --record``, from the main checkout at commit
+250101c on the same build folder) started at 17:50, with ``make views`` and the own scripts beside it.
