@@ -10,43 +10,44 @@ wideband goes to the uplink scheduler. The block is flat in ASAP7 at
 983.04 MHz with 4 accumulation lanes and 15 SRAM macros, memory BIST and
 scan. It is not signed off.
 
-![routed layout, run route-6: signal wires by layer, macros at the north and south edges](runs/route-6.png)
+![routed layout, run route-9: signal wires by layer, macros at the north and south edges](runs/route-9.png)
 
-The picture is the routed database of run route-6, the frozen RTL at its
-frozen outline, from the flow's final report.
+The picture is the routed database of run route-9, the release run from an
+empty build folder: the frozen RTL at its frozen outline, from the flow's
+final report.
 
 ## Targets
 
 The RTL is frozen at commit 8c9aeda, with its core outline of 298.944 x
 187.920 um (die 303.264 x 192.240 um, 58,299.5 um2) from run place-5. The
-layout figures come from run route-6 (runs/route-6.rst): place-6's
-synthesis that keeps flop names, the flow of commit fe29618 through
-detailed routing and the post-route ECO of commit c0cea2f, then fill, final
-report and GDS. The sign-off figures come from the whole sign-off run on
-route-6's final database (the ECO's rerun that keeps the router's patches,
-constraints of commit 401fadd), recorded in runs/route-7.rst and
-runs/signoff.csv at commit 544fc4d; the own scripts' figures and the views
-come from the same database (last session's runs, commit 46d9e9c). Rows
-marked route-4 or route-5 are older runs of the same RTL. Bench, coverage
-and mutant figures come from sign-off's lock, design, bench, coverage and
-mutants checks, run on the frozen RTL and bench at commit b864cea
-(runs/signoff.csv holds the bench's figures).
+newest layout figures come from run route-9 (runs/route-9.rst), the release
+run from an empty build folder with the flow of commit 1ce4a0a and the ECO
+swap pass of commit 6324a6d: the flow's own extracted timing and final
+report, marked route-9. Sign-off has not yet judged route-9's final
+database, so the sign-off figures still come from the whole sign-off run on
+route-6's final database (the flow of commit fe29618 and the ECO of commit
+c0cea2f; constraints of commit 401fadd), recorded in runs/route-7.rst and
+runs/signoff.csv at commit 544fc4d, and the own scripts' figures and views
+from that same database, marked route-6. Bench, coverage and mutant
+figures come from sign-off's lock, design, bench, coverage and mutants
+checks, run on the frozen RTL and bench at commit b864cea (runs/signoff.csv
+holds the bench's figures).
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clock at SS 0.63 V 100 C, setup slack | 1.017 ns | route-6 final, whole sign-off run (extracted): -1.8 ps in func, capture and bist (2 of 51,702 endpoints), after the ECO's swaps from -6.1 ps (open); hold +4.3 ps, passing in all four modes at SS, TT and FF | route-6, whole run of route-7 |
-| placed worst setup slack | -51 ps after placement | -60.9 ps after placement (444 endpoints), +0.007 ps after the flow's setup repair (open by 10 ps before repair) | place-6 |
+| clock at SS 0.63 V 100 C, setup slack | 1.017 ns | route-9 final, the flow's extracted timing: +2.93 ps (no setup or hold violation; hold +1.5 ps by the ECO's extraction at SS, TT and FF), sign-off not yet run (open). Route-6 final, whole sign-off run: -1.8 ps in func, capture and bist (2 of 51,702 endpoints); hold +4.3 ps in all four modes | route-9 final report; route-6, whole run of route-7 |
+| placed worst setup slack | -51 ps after placement | -60.9 ps after placement (444 endpoints), +0.007 ps after the flow's setup repair (open by 10 ps before repair); scan flops sized in placement stalled global placement | place-6, route-9; place-7 |
 | neighbor-vector interval x lanes | 36 cycles | 9 x 4 = 36 | bench, workload |
 | refresh, close accepted to factors complete | 2,400 cycles | 2,346 (worst, short UEs), the same from random power-up states | bench, shortue; tests/powerup |
 | report latency, last column to last word | 2,000 cycles | 1,616 (worst, short UEs) | bench, shortue |
 | BIST, all 15 macros | 20,000 cycles | 4,503 start to done, March 1,280 (two-port) and 2,560 (single-port), every macro passing on the RTL, on route-4's final netlist, and in sign-off's gate-level run on route-6's final netlist | bench and gate-level bench, bist |
 | synthesized cells | 510,000 (1.5 x 340,000) | 171,579 flat with flop names kept; sign-off's count without buffers and ties 159,850 | place-6, sign-off size on route-5's tree netlist |
-| placed cells | about 170,000 (corrected estimate) | 198,357 instances after routing, fill aside | route-6 |
+| placed cells | about 170,000 (corrected estimate) | 189,746 instances after routing, fill and taps aside (route-9; route-6: 198,357) | route-9 final report |
 | outline | 1.6:1 at 54% starting utilization, die 58,299 to 58,300 um2 | core 298.944 x 187.920 um; 54.6% start, 58.0% final (route-6) | route-6, scripts/check_layout.tcl |
 | clock skew | 80 ps | route-6 final, extracted: 59.0 ps slow, 40.8 ps fast; sign-off clocks: 19 register clock pins over the 60 ps clock slew at TT, worst 74.4 ps (open) | scripts/check_clocks.tcl, sign-off clocks |
 | port registers against the mean clock arrival | 40 ps | within 35.5 ps slow, 24.2 ps fast (route-6 final) | scripts/check_clocks.tcl |
 | SLVT share | 25% | 6.2% of cells (5.5% of area) | route-6, scripts/check_layout.tcl |
-| slew, capacitance, fanout | none over | route-6 final: 5 slew pins at FF on one scan-enable net, up to 1.3 ps over (open); 16 `scan_out` ports with no port buffer (open) | route-6, sign-off electrical |
+| slew, capacitance, fanout | none over | route-9 final, the flow's extracted timing: none over, every output port buffered (the ECO swapped one driver to SLVT for 7 pins up to 0.40 ps over); sign-off not yet run (open). Route-6 final, sign-off: 5 slew pins at FF up to 1.3 ps over and 16 unbuffered `scan_out` ports | route-9 ECO and final report; route-6, sign-off electrical |
 | idle power against full load | 15% | 12.7%: standard cells 9.73 mW idle against 76.49 mW busy (macros taken out: 100.8 and 140.0 mW) | route-6 final, scripts/check_idle_power.sh |
 | static IR drop | 3% | passes on route-6's final database | sign-off ir, route-6 |
 | DRC and LVS | clean | route-6, ECO rerun that writes its database before extracting: DRC (124 of 620 windows), LVS and the router check pass. The first final database failed all three, since the ECO's extraction had dropped the router's patches | route-6, sign-off drc, lvs, routing |
