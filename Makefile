@@ -73,8 +73,8 @@ views:
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner
 	  cp $(TPS_RESULTS)/tps_$$corner.lib $(VIEWS)/tps_$$corner.lib
 	done
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/netlist_logic.tcl RUN_LOG_NAME_STEM=netlist_logic
-	cp $(TPS_RESULTS)/tps.lef $(TPS_RESULTS)/6_final.gds $(TPS_RESULTS)/6_final.v $(TPS_RESULTS)/6_final_logic.v \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/netlist_physical.tcl RUN_LOG_NAME_STEM=netlist_physical
+	cp $(TPS_RESULTS)/tps.lef $(TPS_RESULTS)/6_final.gds $(TPS_RESULTS)/6_final.v $(TPS_RESULTS)/6_final_physical.v \
 	  $(TPS_RESULTS)/6_final.spef $(VIEWS)/
 	mkdir -p $(VIEWS)/constraints
 	cp constraints/*.sdc $(VIEWS)/constraints/

@@ -23,9 +23,9 @@ port, and the parent times its own drivers.
 File                   Contents
 ====================== ====================================================================
 ``6_final.gds``        Layout, top cell ``tps``, pin labels on the pin layers
-``6_final.v``          Netlist of the final database, physical cells (taps, fill, decap) included
-``6_final_logic.v``    The same netlist without physical cells (``flow/netlist_logic.tcl``: every
-                       instance whose master has only supply pins is left out)
+``6_final.v``          Netlist of the final database as the flow writes it, without physical cells
+``6_final_physical.v`` The same netlist with the physical cells (taps, fill, decap) as well
+                       (``flow/netlist_physical.tcl``)
 ``6_final.spef``       Extracted parasitics; ASAP7 has one set of extraction rules, so this one
                        file serves the slow, typical and fast corners
 ``tps.lef``            Abstract: outline, pins, supply pins, obstruction on M1 to M9

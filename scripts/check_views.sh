@@ -14,7 +14,7 @@ corners="slow typical fast"
 
 # files
 missing=0
-for file in tps.lef 6_final.gds 6_final.v 6_final_logic.v 6_final.spef constraints/func.sdc constraints/shift.sdc \
+for file in tps.lef 6_final.gds 6_final.v 6_final_physical.v 6_final.spef constraints/func.sdc constraints/shift.sdc \
   constraints/capture.sdc constraints/bist.sdc $(for corner in $corners; do echo tps_$corner.lib; done); do
   if [[ ! -s $views/$file ]]; then
     echo "FAIL files: $file missing or empty"
@@ -78,7 +78,7 @@ for corner in corners:
         del pins[name]
     libs[corner] = pins
 
-# netlists: 6_final.v with the physical cells, 6_final_logic.v without them
+# netlists: 6_final.v without the physical cells, 6_final_physical.v with them
 def read_netlist(path):
     with open(path) as stream:
         header = ""
@@ -103,14 +103,14 @@ def read_netlist(path):
     return header, directions, masters
 
 
-header, netlist, full_masters = read_netlist(f"{views}/6_final.v")
-_, logic_netlist, logic_masters = read_netlist(f"{views}/6_final_logic.v")
+header, netlist, logic_masters = read_netlist(f"{views}/6_final.v")
+_, physical_netlist, full_masters = read_netlist(f"{views}/6_final_physical.v")
 physical = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 left = sorted(name for name in logic_masters if physical.match(name))
 if left:
-    failures.append(f"netlist 6_final_logic.v: physical cells left in ({' '.join(left[:4])})")
+    failures.append(f"netlist 6_final.v: physical cells in it ({' '.join(left[:4])})")
 if not any(physical.match(name) for name in full_masters):
-    failures.append("netlist 6_final.v: no physical cell (tap, fill, decap): not the final database's netlist")
+    failures.append("netlist 6_final_physical.v: no physical cell (tap, fill, decap)")
 differ = sorted(name for name in set(full_masters) | set(logic_masters)
                 if not physical.match(name) and full_masters.get(name) != logic_masters.get(name))
 if differ:
@@ -144,7 +144,7 @@ compare("gds", set(gds) - supplies, lef)
 if not supplies or not supplies <= set(gds):
     failures.append(f"pins: supply pins {sorted(supplies)} of the lef not all labelled in the gds")
 compare("netlist", netlist, lef)
-compare("logic netlist", logic_netlist, lef)
+compare("physical netlist", physical_netlist, lef)
 for corner, pins in libs.items():
     compare(f"liberty {corner}", pins, lef)
 
