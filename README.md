@@ -43,16 +43,16 @@ holds the bench's figures).
 | BIST, all 15 macros | 20,000 cycles | 4,503 start to done, March 1,280 (two-port) and 2,560 (single-port), every macro passing on the RTL, on route-4's final netlist, and in sign-off's gate-level run on route-6's final netlist | bench and gate-level bench, bist |
 | synthesized cells | 510,000 (1.5 x 340,000) | 171,579 flat with flop names kept; sign-off's count without buffers and ties 159,850 | place-6, sign-off size on route-5's tree netlist |
 | placed cells | about 170,000 (corrected estimate) | 189,746 instances after routing, fill and taps aside (route-9; route-6: 198,357) | route-9 final report |
-| outline | 1.6:1 at 54% starting utilization, die 58,299 to 58,300 um2 | core 298.944 x 187.920 um; 54.6% start, 58.0% final (route-6) | route-6, scripts/check_layout.tcl |
-| clock skew | 80 ps | route-6 final, extracted: 59.0 ps slow, 40.8 ps fast; sign-off clocks: 19 register clock pins over the 60 ps clock slew at TT, worst 74.4 ps (open) | scripts/check_clocks.tcl, sign-off clocks |
-| port registers against the mean clock arrival | 40 ps | within 35.5 ps slow, 24.2 ps fast (route-6 final) | scripts/check_clocks.tcl |
-| SLVT share | 25% | 6.2% of cells (5.5% of area) | route-6, scripts/check_layout.tcl |
+| outline | 1.6:1 at 54% starting utilization, die 58,299 to 58,300 um2 | core 298.944 x 187.920 um; 54.6% start, 57.9% final (route-9) | route-9, scripts/check_layout.tcl |
+| clock skew | 80 ps | route-9 final, extracted: 62.3 ps slow, 42.5 ps fast (route-6: 59.0 and 40.8); register clock pins: none over 60 ps by the flow's extracted timing; sign-off clocks not yet run on route-9 (open; route-6: 19 pins over 60 ps at TT, worst 74.4 ps) | scripts/check_clocks.tcl, route-9 ECO; sign-off clocks, route-6 |
+| port registers against the mean clock arrival | 40 ps | within 36.9 ps slow, 25.3 ps fast, 0 of 347 over (route-9 final) | scripts/check_clocks.tcl |
+| SLVT share | 25% | 6.3% of cells (6.0% of area) | route-9 final, scripts/check_layout.tcl |
 | slew, capacitance, fanout | none over | route-9 final, the flow's extracted timing: none over, every output port buffered (the ECO swapped one driver to SLVT for 7 pins up to 0.40 ps over); sign-off not yet run (open). Route-6 final, sign-off: 5 slew pins at FF up to 1.3 ps over and 16 unbuffered `scan_out` ports | route-9 ECO and final report; route-6, sign-off electrical |
 | idle power against full load | 15% | 12.7%: standard cells 9.73 mW idle against 76.49 mW busy (macros taken out: 100.8 and 140.0 mW) | route-6 final, scripts/check_idle_power.sh |
 | static IR drop | 3% | passes on route-6's final database | sign-off ir, route-6 |
 | DRC and LVS | clean | route-6, ECO rerun that writes its database before extracting: DRC (124 of 620 windows), LVS and the router check pass. The first final database failed all three, since the ECO's extraction had dropped the router's patches | route-6, sign-off drc, lvs, routing |
 | match with the RTL | proved, or random runs where undecided | route-6 final netlist: rtl and equiv pass | sign-off rtl, equiv, route-6 |
-| scan chains | at most 16, within 10% | route-6 final: 16 chains of 1,579 or 1,580 flops, each ending in a `test_mode` gate; shift simulation passes | scripts/check_layout.tcl, scripts/scan_shift.sh |
+| scan chains | at most 16, within 10% | route-9 final: 16 chains of 1,579 or 1,580 flops, each ending in a `test_mode` gate and a port buffer; shift simulation passes through all 16 | route-9, scripts/check_layout.tcl, scripts/scan_shift.sh |
 | coverage | 90% of lines and branches | 99.9% of lines and 99.9% of branches, 11 exclusions with reasons | signoff coverage, b864cea |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | signoff mutants, b864cea |
 | TPMI agreement with a float reference | | 94.4% subband, 95.5% wideband over 400 scenarios | runs/width_study.md |
