@@ -117,3 +117,38 @@ try and 8 minutes the lost ``eco`` stage restart.
 
 The whole sign-off run (``signoff run signoff/tps.toml -j 8 --record``, from the main checkout at commit
 250101c on the same build folder) started at 17:50, with ``make views`` and the own scripts beside it.
+
+Own scripts on route-9's final database
+---------------------------------------
+
+Run beside the whole sign-off run, from the main checkout::
+
+    check_clocks: slow skew 62.3 ps against at most 80.0 ps
+    check_clocks: slow port registers up to 36.9 ps from the mean against at most 40.0 ps, 0 of 347 over
+    check_clocks: fast skew 42.5 ps against at most 80.0 ps
+    check_clocks: fast port registers up to 25.3 ps from the mean against at most 40.0 ps, 0 of 347 over
+    check_clocks: PASS
+    check_layout: starting utilization 54.6% against 54% (tolerance 1 point): met
+    check_layout: final utilization, standard cells and macros over core: 57.9%
+    check_layout: SLVT cells 12018 of 189731, 6.3% by count against at most 25%
+    check_layout: 25273 scan flops, 0 flops without scan
+    check_layout: chain scan_in[0] to scan_out[0], 1579 flops   (16 chains of 1,579 or 1,580)
+    scan_shift: PASS, 16 chains, lengths 1579 1580 1579 1580 1579 1580 1579 1580 1580 1579 1580 1579 1580 1579 1580 1580
+
+Views
+-----
+
+The first ``make views`` (commit 250101c) failed its own read-back: the new netlist check found no physical
+cell in ``6_final.v``, which the flow writes without them, so the second netlist had been written from the
+same cells (189,746 instances in each). The view is now ``6_final_physical.v`` with the physical cells (commit
+262b7b1). Every other part of that read-back passed, with each corner's model timed::
+
+    pins: lef 313 signal and 2 supply, netlist 313, gds 315 labels, liberty slow 313, liberty typical 313, liberty fast 313
+    budget: slow in_* setup, 194 ports, worst slack 244.9 ps at in_valid
+    budget: slow in_* hold, 194 ports, worst slack 180.3 ps at in_valid
+    budget: slow out_* setup, 66 ports, worst slack 143.0 ps at out_ready
+    budget: slow out_* hold, 66 ports, worst slack 157.5 ps at out_ready
+    budget: typical in_* hold, 194 ports, worst slack 120.4 ps at in_valid
+    budget: typical out_* hold, 66 ports, worst slack 107.6 ps at out_ready
+    budget: fast in_* hold, 194 ports, worst slack 88.7 ps at in_valid
+    budget: fast out_* hold, 66 ports, worst slack 79.6 ps at out_ready
