@@ -296,7 +296,8 @@ Found in implementation
        within 2.5 to 17 um of their registers; placement estimate at SS;
        sign-off ``clocks`` on the final database.
      - register clock slew at most 40.7 ps at SS (89.7 ps before the move)
-       by the placement estimate; sign-off not yet run
+       by the placement estimate; route-9 final: no register clock pin over
+       60 ps by the flow's extracted timing; sign-off not yet run
    * - I10
      - The stitch adds each chain end's ``test_mode`` gate after the flow
        has buffered the ports, so the 16 ``scan_out`` ports were driven by
@@ -308,7 +309,8 @@ Found in implementation
        master (``flow/port_buffers.tcl``, ``TPS_PORT_BUFFER``); the ECO
        runs the same procedure and finds none.
      - Tree of run route-8; sign-off ``electrical`` on the final database.
-     - 16 ports buffered at the tree; sign-off not yet run
+     - 16 ports buffered at the tree; route-9's ECO finds no unbuffered
+       output port; sign-off not yet run
    * - I11
      - With the port buffers, the clock moves and the timing repair in one
        incremental window of the global router, the router crashed in its
@@ -351,4 +353,18 @@ Found in implementation
      - passes on ``gcd``. On that design the route step itself stopped with
        RSZ-0074 in its repair (a buffer tree built from global routes), as
        it did before the split; listed as a weakness
+   * - I14
+     - The ECO's swap pass stopped at the resizer's first threshold swap
+       (signal 11 in ``GlobalRouter::addDirtyNet``, reached from the
+       database's callback on ``swapMaster``), since the swap pass starts
+       no incremental global routing. Route-6's swap pass had found nothing
+       to swap, so the call never swapped there.
+     - medium
+     - The resizer's threshold swaps run only in the route step, after the
+       router's incremental mode has started; the swap pass keeps its own
+       footprint-equal SLVT swaps (``replace_cell``) of failing setup paths
+       and slew drivers.
+     - ECO of run route-9, swap pass rerun with the fix.
+     - passes: one slew driver swapped, nothing open after the pass
+       (setup +2.9 ps, hold +1.5 ps by the flow's extracted timing)
 
