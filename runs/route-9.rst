@@ -152,3 +152,14 @@ same cells (189,746 instances in each). The view is now ``6_final_physical.v`` w
     budget: typical out_* hold, 66 ports, worst slack 107.6 ps at out_ready
     budget: fast in_* hold, 194 ports, worst slack 88.7 ps at in_valid
     budget: fast out_* hold, 66 ports, worst slack 79.6 ps at out_ready
+
+``make views`` again with commit 262b7b1 (18:01 to 18:12) wrote the views and its read-back passed::
+
+    netlists: 415190 instances with physical cells, 189746 without
+    pins: lef 313 signal and 2 supply, netlist 313, gds 315 labels, liberty slow 313, liberty typical 313, liberty fast 313
+    budget: fast in_* setup, 194 ports, worst slack 408.9 ps at in_valid
+    budget: fast out_* hold, 66 ports, worst slack 79.6 ps at out_ready
+    PASS check_views: /work/main/build/views
+
+The narrowest budget margin is the fast model's output hold at 79.6 ps; every setup and hold budget of every
+corner is met.
