@@ -101,7 +101,7 @@ apart, beside the root of the clock tree. Scan chain ``i`` has its
 ``scan_in`` and ``scan_out`` pins 0.96 um apart at the middle of the i-th
 sixteenth of the south edge. The pin placer spreads the ingress pins over the
 west edge, the egress pins over the east edge and the other test pins over the
-south edge. The layers above are those of the abstract of run route-6 (260
+south edge. The layers above are those of the abstract of run route-9 (260
 pins on M4, 53 on M5, the two supplies on M9).
 
 Clock and reset
@@ -110,8 +110,8 @@ Clock and reset
 ``clk`` is the only clock, at 983.04 MHz (1.017 ns) in functional, capture and
 BIST modes and at up to 100 MHz in scan shift. The block's tree is built to
 80 ps of register skew. Its insertion delay is given by the clock tree path
-arcs of each Liberty view (375 ps to 449 ps on the rising edge at the slow
-corner in run route-6), and the chip tree must balance the block's ``clk`` pin with that
+arcs of each Liberty view (369 ps to 446 ps on the rising edge at the slow
+corner in run route-9), and the chip tree must balance the block's ``clk`` pin with that
 insertion.
 
 ``rst_n`` is synchronous and active low. It must be held low for at least 8
@@ -180,8 +180,9 @@ kept.
 
 Each macro's March takes 10 cycles a word. The results below come from the
 bench's ``bist`` run on the RTL (frozen RTL of commit 8c9aeda) and on the
-final netlist of run route-6 (sign-off's gate-level run, ``bist`` test with
-all-ones data), which both read every fail bit clear, with a whole run of
+final netlists of runs route-6 and route-9 (sign-off's gate-level run,
+``bist`` test with all-ones data; on route-9 in the whole run started at
+17:50 UTC on 2026-12-25, gatesim 18 of 18 items), which all read every fail bit clear, with a whole run of
 4,503 cycles including the drain on the RTL. The gate-level run prints each
 macro's cycles and result (``bist macro N cycles C result pass``).
 
@@ -201,7 +202,7 @@ Keep-outs
 The LEF obstructs M1 to M9 over the whole outline, so the chip must route no
 signal over the block. The frozen core is 298.944 um by 187.920 um with a
 2.16 um margin on every side, so the die is 303.264 um by 192.240 um, the
-outline of the abstract of run route-6. Inside the block, macros have a 1 um halo that is kept free of rows and of the
+outline of the abstract of runs route-6 and route-9. Inside the block, macros have a 1 um halo that is kept free of rows and of the
 core grid, facing macros are 12.096 um apart for their pin channel, and gaps
 between back-to-back macros narrower than that carry a placement blockage. No
 chip-level halo is needed beyond the outline, because every pin is on the

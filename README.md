@@ -40,7 +40,7 @@ holds the bench's figures).
 | neighbor-vector interval x lanes | 36 cycles | 9 x 4 = 36 | bench, workload |
 | refresh, close accepted to factors complete | 2,400 cycles | 2,346 (worst, short UEs), the same from random power-up states | bench, shortue; tests/powerup |
 | report latency, last column to last word | 2,000 cycles | 1,616 (worst, short UEs) | bench, shortue |
-| BIST, all 15 macros | 20,000 cycles | 4,503 start to done, March 1,280 (two-port) and 2,560 (single-port), every macro passing on the RTL, on route-4's final netlist, and in sign-off's gate-level run on route-6's final netlist | bench and gate-level bench, bist |
+| BIST, all 15 macros | 20,000 cycles | 4,503 start to done, March 1,280 (two-port) and 2,560 (single-port), every macro passing on the RTL, on route-4's final netlist, and in sign-off's gate-level runs on route-6's and route-9's final netlists (route-9: gatesim 18 of 18 in the whole run, each macro's cycles printed) | bench and gate-level bench, bist |
 | synthesized cells | 510,000 (1.5 x 340,000) | 171,579 flat with flop names kept; sign-off's count without buffers and ties 159,850 | place-6, sign-off size on route-5's tree netlist |
 | placed cells | about 170,000 (corrected estimate) | 189,746 instances after routing, fill and taps aside (route-9; route-6: 198,357) | route-9 final report |
 | outline | 1.6:1 at 54% starting utilization, die 58,299 to 58,300 um2 | core 298.944 x 187.920 um; 54.6% start, 57.9% final (route-9) | route-9, scripts/check_layout.tcl |
