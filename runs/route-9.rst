@@ -163,3 +163,12 @@ same cells (189,746 instances in each). The view is now ``6_final_physical.v`` w
 
 The narrowest budget margin is the fast model's output hold at 79.6 ps; every setup and hold budget of every
 corner is met.
+
+``tests/views/bad_inputs.sh build/views`` on those views: each broken copy makes the read-back fail with the
+expected line. Its first try expected the wrong wording for a pin dropped from the LEF (the check failed, with
+"gds has 1 pins that the lef lacks"), so the expectation was corrected::
+
+    PASS bad input lef_pin: check_views failed with 'FAIL pins: gds has 1 pins that the lef lacks (in_valid)'
+    PASS bad input logic_tap: check_views failed with 'FAIL netlist 6_final.v: physical cells in it (TAPCELL_ASAP7_75t_L)'
+    PASS bad input logic_master: check_views failed with 'FAIL netlist: the two netlists differ in 2 logic masters (BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL)'
+    PASS bad input missing_lib: check_views failed with 'FAIL files: tps_fast.lib missing or empty'

@@ -10,7 +10,7 @@ status=0
 
 # name, expected FAIL text, and the edit (run inside the copy)
 cases=(
-  "lef_pin|lacks 1 lef pins|python3 -c \"import re; p='tps.lef'; t=open(p).read(); t=re.sub(r'^  PIN in_valid\n.*?^  END in_valid\n', '', t, count=1, flags=re.M | re.S); open(p, 'w').write(t)\""
+  "lef_pin|has 1 pins that the lef lacks|python3 -c \"import re; p='tps.lef'; t=open(p).read(); t=re.sub(r'^  PIN in_valid\n.*?^  END in_valid\n', '', t, count=1, flags=re.M | re.S); open(p, 'w').write(t)\""
   "logic_tap|physical cells in it|sed -i '0,/^endmodule/s//  TAPCELL_ASAP7_75t_L tap_bad ();\nendmodule/' 6_final.v"
   "logic_master|differ in|sed -i '0,/ BUFx2_ASAP7_75t_/s// BUFx3_ASAP7_75t_/' 6_final.v"
   "missing_lib|tps_fast.lib missing|rm tps_fast.lib"
