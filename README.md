@@ -88,6 +88,12 @@ macro passing BIST); placement, grid, power, macros, corners, parasitics
 and static IR drop; DRC, LVS and the router check; hold in all four modes;
 register skew, port arrival, utilization, SLVT share, chains, scan shift and
 idle power at 12.7% of full load (own scripts).
+On route-9's final database: register skew, port arrival, utilization,
+SLVT share, chains and scan shift (own scripts), the hand-off views and
+their read-back (`scripts/check_views.sh`, seen to fail on four broken
+copies), and, in the whole run still going when this landed, lock, size,
+design, bench, structure, coverage, placement, equiv, mutants and gatesim
+(every macro passing BIST on the final netlist).
 
 Open (each in signoff/pending with its figure):
 
