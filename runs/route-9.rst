@@ -172,3 +172,31 @@ expected line. Its first try expected the wrong wording for a pin dropped from t
     PASS bad input logic_tap: check_views failed with 'FAIL netlist 6_final.v: physical cells in it (TAPCELL_ASAP7_75t_L)'
     PASS bad input logic_master: check_views failed with 'FAIL netlist: the two netlists differ in 2 logic masters (BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL)'
     PASS bad input missing_lib: check_views failed with 'FAIL files: tps_fast.lib missing or empty'
+
+``check_idle_power`` on the final netlist::
+
+    check_idle_power: busy window 21770 ns, total 216.460 mW, macros 139.984 mW, standard cells 76.475 mW
+    check_idle_power: idle window 5085 ns, total 110.534 mW, macros 100.804 mW, standard cells 9.731 mW
+    check_idle_power: idle standard-cell power 12.7% of full load against at most 15%
+    check_idle_power: PASS
+
+Whole sign-off run, as far as it had gone at 18:29 UTC (39 minutes in)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 96 s
+    PASS  design       14 of 14 items passed, 99 s
+    PASS  bench        12 of 12 items passed, 124 s
+    PASS  structure    6 of 6 items passed, 143 s
+    PASS  coverage     14 of 14 items passed, 241 s
+    PASS  placement    4 of 4 items passed, 292 s
+    PASS  equiv        6 of 6 items passed, 393 s
+    PASS  mutants      2 of 2 items passed, 473 s
+    PASS  gatesim      18 of 18 items passed, 1017 s
+    PASS  lvs          7 of 7 items passed, 1657 s
+    PASS  drc          3 of 3 items passed, 1704 s
+    PASS  power        3 of 3 items passed, 1793 s
+    PASS  rtl          7 of 7 items passed, 1868 s
+
+N/A: frozen, rebuilt, antenna (the kit has no antenna rules). Slack, clocks, electrical, ir, routing,
+crossings and the rest had not reported when this record landed; its verdict and runs/signoff.csv are
+still to come.

@@ -48,7 +48,7 @@ holds the bench's figures).
 | port registers against the mean clock arrival | 40 ps | within 36.9 ps slow, 25.3 ps fast, 0 of 347 over (route-9 final) | scripts/check_clocks.tcl |
 | SLVT share | 25% | 6.3% of cells (6.0% of area) | route-9 final, scripts/check_layout.tcl |
 | slew, capacitance, fanout | none over | route-9 final, the flow's extracted timing: none over, every output port buffered (the ECO swapped one driver to SLVT for 7 pins up to 0.40 ps over); sign-off not yet run (open). Route-6 final, sign-off: 5 slew pins at FF up to 1.3 ps over and 16 unbuffered `scan_out` ports | route-9 ECO and final report; route-6, sign-off electrical |
-| idle power against full load | 15% | 12.7%: standard cells 9.73 mW idle against 76.49 mW busy (macros taken out: 100.8 and 140.0 mW) | route-6 final, scripts/check_idle_power.sh |
+| idle power against full load | 15% | 12.7%: standard cells 9.73 mW idle against 76.48 mW busy (macros taken out: 100.8 and 140.0 mW) | route-9 final, scripts/check_idle_power.sh |
 | static IR drop | 3% | passes on route-6's final database | sign-off ir, route-6 |
 | DRC and LVS | clean | route-6, ECO rerun that writes its database before extracting: DRC (124 of 620 windows), LVS and the router check pass. The first final database failed all three, since the ECO's extraction had dropped the router's patches | route-6, sign-off drc, lvs, routing |
 | match with the RTL | proved, or random runs where undecided | route-6 final netlist: rtl and equiv pass | sign-off rtl, equiv, route-6 |
@@ -91,9 +91,10 @@ idle power at 12.7% of full load (own scripts).
 On route-9's final database: register skew, port arrival, utilization,
 SLVT share, chains and scan shift (own scripts), the hand-off views and
 their read-back (`scripts/check_views.sh`, seen to fail on four broken
-copies), and, in the whole run still going when this landed, lock, size,
-design, bench, structure, coverage, placement, equiv, mutants and gatesim
-(every macro passing BIST on the final netlist).
+copies), idle power at 12.7% of full load, and, in the whole run still
+going when this landed, lock, size, design, bench, structure, coverage,
+placement, equiv, mutants, gatesim (every macro passing BIST on the final
+netlist), lvs, drc, power and rtl.
 
 Open (each in signoff/pending with its figure):
 
