@@ -141,7 +141,7 @@ Views
 The first ``make views`` (commit 250101c) failed its own read-back: the new netlist check found no physical
 cell in ``6_final.v``, which the flow writes without them, so the second netlist had been written from the
 same cells (189,746 instances in each). The view is now ``6_final_physical.v`` with the physical cells (commit
-262b7b1). Every other part of that read-back passed, with each corner's model timed::
+54e32ed). Every other part of that read-back passed, with each corner's model timed::
 
     pins: lef 313 signal and 2 supply, netlist 313, gds 315 labels, liberty slow 313, liberty typical 313, liberty fast 313
     budget: slow in_* setup, 194 ports, worst slack 244.9 ps at in_valid
@@ -153,7 +153,7 @@ same cells (189,746 instances in each). The view is now ``6_final_physical.v`` w
     budget: fast in_* hold, 194 ports, worst slack 88.7 ps at in_valid
     budget: fast out_* hold, 66 ports, worst slack 79.6 ps at out_ready
 
-``make views`` again with commit 262b7b1 (18:01 to 18:12) wrote the views and its read-back passed::
+``make views`` again with commit 54e32ed (18:01 to 18:12) wrote the views and its read-back passed::
 
     netlists: 415190 instances with physical cells, 189746 without
     pins: lef 313 signal and 2 supply, netlist 313, gds 315 labels, liberty slow 313, liberty typical 313, liberty fast 313
@@ -180,23 +180,88 @@ expected line. Its first try expected the wrong wording for a pin dropped from t
     check_idle_power: idle standard-cell power 12.7% of full load against at most 15%
     check_idle_power: PASS
 
-Whole sign-off run, as far as it had gone at 18:29 UTC (39 minutes in)::
+Whole sign-off run and release run
+----------------------------------
 
+The whole run of session 10 stopped at 18:31 UTC with the session, 41 minutes in, after the checks listed in
+the first version of this record had passed. With the build folder kept, the three pending rows (slack,
+electrical, clocks) were dropped from signoff/pending at commit 6ad5e74, since the flow's extracted timing
+found all three classes clean, and two runs on route-9's final database started side by side at 20:02 UTC
+from /work/main at that commit, each with its own --out:
+
+- ``signoff run signoff/tps.toml -j 8 --record --out build/signoff/tps``: 4,778 s, wrote runs/signoff.csv;
+- ``signoff run signoff/tps.toml --release -j 6 --out build/signoff/release``: 4,823 s.
+
+Both read the same inputs (report.json: 6_final.odb sha256 5996bc1f..., 6_final.gds 450333b1...,
+1_2_yosys.v 2a910c7c...). The whole run::
+
+    signoff 1.6d: tps (block, asap7)
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  size         2 of 2 items passed, 96 s
-    PASS  design       14 of 14 items passed, 99 s
-    PASS  bench        12 of 12 items passed, 124 s
-    PASS  structure    6 of 6 items passed, 143 s
-    PASS  coverage     14 of 14 items passed, 241 s
-    PASS  placement    4 of 4 items passed, 292 s
-    PASS  equiv        6 of 6 items passed, 393 s
-    PASS  mutants      2 of 2 items passed, 473 s
-    PASS  gatesim      18 of 18 items passed, 1017 s
-    PASS  lvs          7 of 7 items passed, 1657 s
-    PASS  drc          3 of 3 items passed, 1704 s
-    PASS  power        3 of 3 items passed, 1793 s
-    PASS  rtl          7 of 7 items passed, 1868 s
+    PASS  size         2 of 2 items passed, 57 s
+    PASS  design       14 of 14 items passed, 77 s
+    PASS  bench        12 of 12 items passed, 95 s
+    PASS  structure    6 of 6 items passed, 95 s
+    PASS  coverage     14 of 14 items passed, 141 s
+    PASS  grid         7 of 7 items passed, 188 s
+    PASS  equiv        6 of 6 items passed, 304 s
+    PASS  gatesim      18 of 18 items passed, 816 s
+    PASS  mutants      2 of 2 items passed, 966 s
+    PASS  drc          3 of 3 items passed, 1673 s
+    PASS  rtl          7 of 7 items passed, 1814 s
+    PASS  macros       11 of 11 items passed, 1928 s
+    PASS  lvs          7 of 7 items passed, 2150 s
+    PASS  placement    4 of 4 items passed, 2288 s
+    PASS  crossings    9 of 9 items passed, 2300 s
+    PASS  parasitics   3 of 3 items passed, 2384 s
+    PASS  electrical   25 of 25 items passed, 2384 s
+    PASS  slack        72 of 72 items passed, 2396 s
+    PASS  corners      17 of 17 items passed, 2396 s
+    PASS  power        3 of 3 items passed, 2521 s
+    PASS  exceptions   3 of 3 items passed, 3784 s
+    PASS  constrained  33 of 33 items passed, 3786 s
+    PASS  clocks       20 of 20 items passed, 3787 s
+    PASS  sdc          38 of 38 items passed, 3787 s
+    PASS  ir           2 of 2 items passed, 4049 s
+    PASS  routing      6 of 6 items passed, 4778 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       25 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tps: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-N/A: frozen, rebuilt, antenna (the kit has no antenna rules). Slack, clocks, electrical, ir, routing,
-crossings and the rest had not reported when this record landed; its verdict and runs/signoff.csv are
-still to come.
+The release run passed the same checks (its times differ) and its record check::
+
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS tps: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check ran 49 s after the whole run had rewritten runs/signoff.csv with route-9's figures, so it
+compared route-9 with route-9. Against route-6's figures committed before (544fc4d) the largest moves are
+setup slack (-1.813 to +2.927 ps, 0.5% of the period) and hold slack (+4.263 to +1.496 ps), inside the 2%.
+
+Figures of the whole run (report.json):
+
+============================== ==================================================================
+figure                         route-9 final, sign-off
+============================== ==================================================================
+setup slack, SS                +2.927 ps in func, capture and bist; +158.4 ps TT, +228.4 ps FF;
+                               shift +1,536 ps
+hold slack                     +1.496 ps SS, +2.903 ps TT, +2.731 ps FF, in all four modes
+register clock skew            62.3 ps (limit 80)
+port registers                 within 36.9 ps of the mean arrival (limit 40)
+clock insertion                430.4 ps SS, 320.5 ps TT, 258.6 ps FF
+clock slew                     34.6 ps
+electrical                     25 of 25 items: no slew, capacitance or fanout miss
+static IR drop                 2.27% (15.9 mV), limit 3% a rail
+power, busy window             216.46 mW (standard cells 76.5 mW, macros 140.0 mW, clock 18.5 mW)
+placed cells                   189,731; cell area 26,609 um2; utilization 58.3%
+wire                           1.006 m, 1,919,043 vias; 0 router violations
+DRC                            0 violations on 124 of 620 windows; 97,865 stock-rule markers not judged
+rtl                            211 of 78,190 compare points on 20,000 random cycles, the rest proved
+============================== ==================================================================
+
+So route-9's final database is signed off: one whole run and the release run give SIGNOFF PASS, and the own
+scripts (above) pass on it. How it was reached is not one unattended ``make signoff``: the ECO's swap pass
+crashed (I14), its fixed script (6324a6d) and the final stages were run by hand, and the whole run was
+started by hand at 6ad5e74 once the pending rows were dropped. Run route-10 repeats
+``make signoff`` at commit 6ad5e74 (the release keeps its flow, constraints and sign-off configuration) from
+an empty build folder, to check that it needs no hand step.

@@ -9,18 +9,18 @@ tps,bench_lanes,4
 tps,bench_refresh_cycles,2129
 tps,bench_report_latency_cycles,1405
 tps,bench_vector_interval_cycles,9
-tps,cell_area_um2,26665.9
+tps,cell_area_um2,26609.2
 tps,core_area_um2,56177.6
 tps,die_area_um2,58299.5
 tps,excepted_endpoints,184
 tps,exceptions,15
-tps,hold_slack_ns,0.004263
+tps,hold_slack_ns,0.001496
 tps,max_delays_ns,19.017
 tps,multicycles,9
 tps,period_ns,1.017
-tps,power_mw,216.472
-tps,setup_slack_ns,-0.001813
+tps,power_mw,216.46
+tps,setup_slack_ns,0.002927
 tps,synth_cells,171564
 tps,timed_endpoints,232467
 tps,vector_interval_times_lanes,36
-tps,wire_length_um,1.00614e+06
+tps,wire_length_um,1.00559e+06
