@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and who worked concrete cases through it. Each
-fault that they could show is listed with its failing case, its severity, the
-fix and the test or run that covers it. A second review of the plan added
-rows R1 to R5. The last column says where the covering test stands.
+The faults found in the plan before design work are listed here, each
+shown by a concrete case worked through the requirements and the plan, with
+its failing case, its severity, the fix and the test or run that covers it.
+Rows R1 to R5 come from a second pass over the plan, and rows I1 onwards from
+the implementation runs. The last column says where the covering test stands.
 
 First review
 ------------
@@ -86,7 +86,8 @@ First review
      - medium
      - Both are timed inputs in ``shift``.
      - ``signoff run`` timing in ``shift`` lists ``scan_en`` paths.
-     - open: no full sign-off run yet
+     - passes: in run route-9's whole run, slack in ``shift`` times the
+       ``scan_en`` paths (worst setup +5.16 ns at SS)
    * - 8
      - Whitening and Gram need about 22 real multipliers for one column every
        9 cycles, far above the cells planned.
@@ -103,7 +104,8 @@ First review
        4 with a stated stability rule.
      - ``signoff run`` timing in all four modes, bench assertions on the
        BIST outputs.
-     - bench assertions pass in every run; sign-off timing not run yet
+     - bench assertions pass in every run; sign-off slack passes in all
+       four modes on route-9's final database (whole run)
    * - 10
      - Root-level gates delay gated branches only, so port registers sit 54 ps
        from the mean arrival.
@@ -111,7 +113,8 @@ First review
      - Every branch passes one gate cell, the ports' branch through a gate
        held on.
      - First clock-tree run: skew script and sign-off port skew.
-     - open: no clock tree yet
+     - passes: port registers within 36.9 ps of the mean at SS in
+       route-9's whole run and in ``scripts/check_clocks.tcl``
    * - 11
      - A lane word returns only after 9 cycles, longer than the 4-cycle loop,
        so forwarding paths could never fire.
@@ -201,7 +204,8 @@ Found in implementation
      - Gate-level bench in sign-off; the scan trace requires exactly one
        gate fed from ``test_mode`` at each chain end.
      - scan shift passes through the gates on route-4's final netlist, and
-       every gate-level bench run passes on it (route-4)
+       every gate-level bench run passes on it (route-4); on route-9's
+       final netlist too (scan shift, and gatesim 18 of 18 in the whole run)
    * - I2
      - The BIST failure path was never exercised, so a compare or sampling
        fault would go unseen.
@@ -236,7 +240,8 @@ Found in implementation
      - The synthesis hook ``flow/synth_keep.tcl`` maps arrays to flops
        under their names and keeps every flop (25,551 flops against 24,864).
      - sign-off ``rtl`` on the final netlist of run route-5.
-     - see runs/route-5.rst
+     - see runs/route-5.rst; ``rtl`` and ``equiv`` pass on route-9's final
+       netlist in the whole run
    * - I6
      - The post-route ECO extracted parasitics in the session that then
        wrote its database, and OpenRCX drops the router's patches, so every
@@ -297,7 +302,8 @@ Found in implementation
        sign-off ``clocks`` on the final database.
      - register clock slew at most 40.7 ps at SS (89.7 ps before the move)
        by the placement estimate; route-9 final: no register clock pin over
-       60 ps by the flow's extracted timing; sign-off not yet run
+       60 ps by the flow's extracted timing; sign-off ``clocks`` passes
+       (20 of 20 items, whole run on route-9's final database)
    * - I10
      - The stitch adds each chain end's ``test_mode`` gate after the flow
        has buffered the ports, so the 16 ``scan_out`` ports were driven by
@@ -310,7 +316,8 @@ Found in implementation
        runs the same procedure and finds none.
      - Tree of run route-8; sign-off ``electrical`` on the final database.
      - 16 ports buffered at the tree; route-9's ECO finds no unbuffered
-       output port; sign-off not yet run
+       output port; sign-off ``electrical`` passes (25 of 25 items, whole
+       run on route-9's final database)
    * - I11
      - With the port buffers, the clock moves and the timing repair in one
        incremental window of the global router, the router crashed in its

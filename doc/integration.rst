@@ -181,8 +181,9 @@ kept.
 Each macro's March takes 10 cycles a word. The results below come from the
 bench's ``bist`` run on the RTL (frozen RTL of commit 8c9aeda) and on the
 final netlists of runs route-6 and route-9 (sign-off's gate-level run,
-``bist`` test with all-ones data; on route-9 in the whole run started at
-17:50 UTC on 2026-12-25, gatesim 18 of 18 items), which all read every fail bit clear, with a whole run of
+``bist`` test with all-ones data; on route-9 in the whole sign-off run and
+the release run that gave SIGNOFF PASS, gatesim 18 of 18 items in each), which
+all read every fail bit clear, with a whole run of
 4,503 cycles including the drain on the RTL. The gate-level run prints each
 macro's cycles and result (``bist macro N cycles C result pass``).
 
@@ -221,4 +222,16 @@ the specification's, not measured.
 Open items
 ----------
 
-The open rows are listed in ``signoff/pending``.
+Release 1.0 is signed off: the whole sign-off run and the release run on the
+final database of run route-9 give SIGNOFF PASS, and ``signoff/pending`` is
+empty. What stays open is outside sign-off's bars:
+
+- The placed worst setup slack is -60.9 ps before the flow's placement repair,
+  10 ps short of the specification's -51 ps bar (+0.007 ps after the repair).
+  It does not reach the hand-off views.
+- The figures listed under Estimates above rest on typical-only SRAM timing
+  and on the specification's macro powers.
+- Route-9's final stages were run by hand after the ECO fix of I14 in
+  ``doc/design_review.rst``; run route-10 repeats ``make signoff`` from an
+  empty build folder to show that no hand step is needed
+  (``runs/route-10.rst``).
