@@ -227,7 +227,8 @@ final database of run route-9 give SIGNOFF PASS, and ``signoff/pending`` is
 empty. What stays open is outside sign-off's bars:
 
 - The placed worst setup slack is -60.9 ps before the flow's placement repair,
-  10 ps short of the specification's -51 ps bar (+0.007 ps after the repair).
+  10 ps short of the README's placement bar of -51 ps (+0.007 ps after the
+  repair).
   It does not reach the hand-off views.
 - The figures listed under Estimates above rest on typical-only SRAM timing
   and on the specification's macro powers.
