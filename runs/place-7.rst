@@ -40,3 +40,32 @@ Decision
 
 The don't-use list stays as committed: scan flops are barred up to the tree and resizable from the tree on
 (doc/design_review.rst, I12). The placement bar stays missed by 10 ps before repair (+0.007 ps after it).
+
+Where the placed misses start
+-----------------------------
+
+``scripts/placed_startpoints.tcl`` on route-9's ``3_5_place_dp.odb`` (the database that the -60.9 ps figure
+is read from, the same as place-6's) lists the startpoint of every failing placed endpoint with placement
+parasitics at SS::
+
+    placed startpoints: 444 failing endpoints
+    placed startpoints: 34 distinct startpoints
+
+All 34 startpoints are ``SDFHx1_ASAP7_75t_L`` scan flops (24 in the whitening unit, 6 in the factorizer, 3 in
+scoring, 1 in the report unit), and two of them start over half of the failing endpoints::
+
+    endpoints  worst (ps)  QN loads  startpoint
+    121        -41.26      3         u_whiten.u_solve.u_scale.partial_sum_re[5]
+    116        -22.88      3         u_whiten.u_solve.u_scale.partial_sum_im[6]
+     30        -21.27      2         u_whiten.u_solve.g_unit[2].u_mac.select_fresh
+     24        -38.01      3         u_whiten.u_solve.g_unit[1].u_mac.base_from_a_n
+     24        -19.52      7         u_report.head_select[6]
+     12        -60.88      2         u_factor.u_scale.g_operand[1].mantissa[10]
+
+On 33 of the 34, the QN net also carries the next chain flop's SI pin (the chains are stitched after global
+placement), and on 16 its first load is a ``BUFx6f`` that global placement's timing-driven repair put there.
+So the placed miss is the x1 drive of a few scan flops that the don't-use list keeps from being sized until
+the tree, not the logic depth of the 444 paths: the tree's repair, which may size them, ends at +14.1 ps
+(route-9). A rule that sizes only these flops before placement (for example the scan twin's drive chosen from
+the floorplan's slack at the flop's output) would change the flow, so it is for a later release and was not
+run here.
