@@ -116,8 +116,12 @@ Open:
 - The placed worst slack misses the -51 ps bar by 10 ps before the flow's
   repair (place-6, repeated by route-9). Letting the resizer size scan flops
   during placement stalled global placement's timing-driven repair
-  (place-7), so the don't-use list keeps them barred until the tree. It is
-  not a sign-off bar and the signed-off database meets timing.
+  (place-7), so the don't-use list keeps them barred until the tree. All
+  444 failing placed endpoints start at 34 of those x1 scan flops
+  (`scripts/placed_startpoints.tcl`, runs/place-7.rst), so sizing just
+  those before placement is the next fix; it changes the flow and is not in
+  release 1.0. It is not a sign-off bar, and the signed-off database meets
+  timing.
 - The release database needed hand steps after the ECO crash (above);
   route-10's unattended `make signoff` had not finished when this was
   written.
@@ -151,7 +155,7 @@ The block is flat, so there is no hierarchy to time flat.
 | `tests/` | model tests, unit benches (BIST fault injection among them), random power-up runs, scan shift, generated cases |
 | `constraints/` | SDC for the modes `func`, `shift`, `capture` and `bist` |
 | `flow/` | ORFS configuration, the floorplan, pin, power-grid, scan and clock hooks, and the post-route ECO |
-| `scripts/` | own checks (clocks, layout, floorplan, scan shift, idle power, views read-back), cell count by unit, four-state run, swap step, layout picture |
+| `scripts/` | own checks (clocks, layout, floorplan, scan shift, idle power, views read-back), cell count by unit, four-state run, swap step, layout picture, startpoints of placed misses |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
 | `doc/` | specification, interface, integration notes, design review, model, verification |
 | `runs/` | run table, run records, layout pictures |
