@@ -24,5 +24,8 @@ synthesis           20:03        20:12        1_2_yosys.v byte for byte the same
 floorplan and       20:12        20:49        3_place.odb the same (9735a901...); placement reports
 placement                                     the same (-60.88 ps before repair)
 tree                20:49        21:19        4_cts.odb the same (a549a5c3...); tree report the same
-global routing      21:20        running
+global routing      21:20        22:16        5_global_route.rpt the same; 5_1_grt.odb not byte-equal (12 bytes
+                                              longer, first difference at byte 94,376,317 of
+                                              189,215,339), so the later stages are compared by report
+detailed routing    22:16        running
 =================== ============ ============ ==========================================================
