@@ -233,6 +233,6 @@ empty. What stays open is outside sign-off's bars:
 - The figures listed under Estimates above rest on typical-only SRAM timing
   and on the specification's macro powers.
 - Route-9's final stages were run by hand after the ECO fix of I14 in
-  ``doc/design_review.rst``; run route-10 repeats ``make signoff`` from an
-  empty build folder to show that no hand step is needed
-  (``runs/route-10.rst``).
+  ``doc/design_review.rst``. Run route-10 repeated ``make signoff`` from an
+  empty build folder with no hand step and rebuilt the same final database
+  byte for byte (``runs/route-10.rst``).

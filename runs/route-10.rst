@@ -27,5 +27,34 @@ tree                20:49        21:19        4_cts.odb the same (a549a5c3...); 
 global routing      21:20        22:16        5_global_route.rpt the same; 5_1_grt.odb not byte-equal (12 bytes
                                               longer, first difference at byte 94,376,317 of
                                               189,215,339), so the later stages are compared by report
-detailed routing    22:16        running
+detailed routing    22:16        23:48        violations 58,236 / 7,123 / 4,694 / 168 / 5 / 0, as route-9;
+                                              routing 1 h 24 min at 8 threads (route-9: 1 h 57 min), peak
+                                              47,799 MB; 5_2_route_routed.odb byte for byte route-9's
+                                              (sha256 ad644d56...)
+ECO                 23:48        23:55        extraction in its own session, 1 slew driver swapped to
+                                              SLVT, "open after this pass: nothing", no route step;
+                                              5_2_route.odb equal to route-9's (d1e702ce...)
+final               23:55        00:07        6_finish.rpt the same (+2.93 ps, TNS 0); 5_route_drc.rpt
+                                              the same; 6_final.odb byte for byte route-9's (sha256
+                                              5996bc1f..., the database both sign-off runs judged)
+views and own       00:07        running      see below
+scripts
 =================== ============ ============ ==========================================================
+
+The GDS file is not byte-equal to route-9's, and ``strmcmp`` of the two finds no
+difference in any cell, shape or instance (exit 0, no line printed).
+
+So ``make signoff`` from an empty build folder at the release's flow rebuilds, with no hand step, the very
+final database that the whole run and the release run signed off; route-9's hand-run ECO and final stages
+gave the same result as the Makefile's.
+
+Views and own scripts
+---------------------
+
+In the same ``make signoff``, beside its whole run:
+
+- ``make views`` and its read-back: PASS, with the same lines as route-9's (pins: LEF 313 signal and 2 supply,
+  netlist, GDS and each Liberty 313; narrowest budget margin fast output hold 79.6 ps);
+- check_clocks: PASS, slow skew 62.3 ps, port registers within 36.9 ps, 0 of 347 over;
+- check_layout: PASS, 54.6% start and 57.9% final utilization, SLVT 6.3% of cells (6.0% of area);
+- scan_shift: PASS, 16 chains of 1,579 or 1,580 flops;

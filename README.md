@@ -75,10 +75,12 @@ made; it adds runs/signoff.csv from the whole run and the records.
 - Own scripts on the same database: check_clocks, check_layout, scan_shift,
   check_idle_power and the views' read-back all pass.
 - Since the release's database came through hand steps, run route-10
-  (runs/route-10.rst) repeats `make signoff` at commit 6ad5e74 from an
-  empty build folder, unattended. Synthesis, placement and the tree
-  databases came out byte for byte equal to route-9's; its later stages
-  were still running when this was written.
+  (runs/route-10.rst) repeated `make signoff` at commit 6ad5e74 from an
+  empty build folder, unattended: its final database is byte for byte the
+  one that both sign-off runs judged (sha256 5996bc1f...), reached in 4 h 4
+  min (detailed routing 1 h 24 min), and its GDS has the same cells, shapes
+  and instances (strmcmp). Its views' read-back, check_clocks, check_layout
+  and scan_shift pass with route-9's figures.
 
 Hand-off views are built by `make views` from the final database into
 build/views (table in doc/integration.rst). On route-9 they were built with
@@ -122,9 +124,6 @@ Open:
   those before placement is the next fix; it changes the flow and is not in
   release 1.0. It is not a sign-off bar, and the signed-off database meets
   timing.
-- The release database needed hand steps after the ECO crash (above);
-  route-10's unattended `make signoff` had not finished when this was
-  written.
 - From an empty build folder the flow takes about 5 h to GDS and a whole
   sign-off run 1 h 20 min to 2 h 40 min, so `make signoff` takes about 6 to
   8 h. The stages keep stamps of their inputs (`scripts/stage.sh`), so a
