@@ -124,9 +124,9 @@ Open:
   those before placement is the next fix; it changes the flow and is not in
   release 1.0. It is not a sign-off bar, and the signed-off database meets
   timing.
-- From an empty build folder the flow takes about 5 h to GDS and a whole
-  sign-off run 1 h 20 min to 2 h 40 min, so `make signoff` takes about 6 to
-  8 h. The stages keep stamps of their inputs (`scripts/stage.sh`), so a
+- From an empty build folder the flow takes 4 to 5 h to GDS (route-10:
+  4 h 4 min) and a whole sign-off run 1 h 20 min to 2 h 40 min, so `make
+  signoff` takes about 5 h 30 min to 7 h. The stages keep stamps of their inputs (`scripts/stage.sh`), so a
   kept build folder resumes at the first stage whose inputs changed.
 - Detailed routing peaks at 47.8 GB at 8 threads (route-9), so a rebuild
   needs the swap step's file on a 47 GB machine.
