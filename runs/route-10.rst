@@ -37,7 +37,7 @@ ECO                 23:48        23:55        extraction in its own session, 1 s
 final               23:55        00:07        6_finish.rpt the same (+2.93 ps, TNS 0); 5_route_drc.rpt
                                               the same; 6_final.odb byte for byte route-9's (sha256
                                               5996bc1f..., the database both sign-off runs judged)
-views and own       00:07        running      see below
+views and own       00:07        00:56        see below
 scripts
 =================== ============ ============ ==========================================================
 
@@ -58,3 +58,4 @@ In the same ``make signoff``, beside its whole run:
 - check_clocks: PASS, slow skew 62.3 ps, port registers within 36.9 ps, 0 of 347 over;
 - check_layout: PASS, 54.6% start and 57.9% final utilization, SLVT 6.3% of cells (6.0% of area);
 - scan_shift: PASS, 16 chains of 1,579 or 1,580 flops;
+- check_idle_power: PASS, idle standard-cell power 12.7% of full load.
