@@ -59,3 +59,19 @@ In the same ``make signoff``, beside its whole run:
 - check_layout: PASS, 54.6% start and 57.9% final utilization, SLVT 6.3% of cells (6.0% of area);
 - scan_shift: PASS, 16 chains of 1,579 or 1,580 flops;
 - check_idle_power: PASS, idle standard-cell power 12.7% of full load.
+
+Whole run
+---------
+
+The whole run that ``make signoff`` starts as soon as the final database exists (-j 8, --record, from 00:07,
+4,774 s, beside the views and own scripts)::
+
+    PASS  slack        72 of 72 items passed, 2627 s
+    PASS  clocks       20 of 20 items passed, 4107 s
+    PASS  routing      6 of 6 items passed, 4774 s
+    SIGNOFF PASS tps: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed as in route-9's whole run. ``lock`` is N/A here only because the clone has no
+locked folder beside it; in the project's own checkout, route-9's runs passed it. The runs/signoff.csv that it
+wrote equals the committed one line for line. So one unattended ``make signoff`` from an empty build folder
+gives SIGNOFF PASS with the own scripts passing, in 5 h 30 min (20:03 to 01:33).

@@ -79,8 +79,10 @@ made; it adds runs/signoff.csv from the whole run and the records.
   empty build folder, unattended: its final database is byte for byte the
   one that both sign-off runs judged (sha256 5996bc1f...), reached in 4 h 4
   min (detailed routing 1 h 24 min), and its GDS has the same cells, shapes
-  and instances (strmcmp). Its views' read-back, check_clocks, check_layout
-  and scan_shift pass with route-9's figures.
+  and instances (strmcmp). Its views' read-back, check_clocks, check_layout,
+  scan_shift and check_idle_power pass with route-9's figures, and its own
+  whole run gives SIGNOFF PASS with the same runs/signoff.csv: one
+  unattended `make signoff` in 5 h 30 min.
 
 Hand-off views are built by `make views` from the final database into
 build/views (table in doc/integration.rst). On route-9 they were built with
