@@ -59,7 +59,8 @@ commit b864cea.
 
 The release is the commit tagged `v1.0`. Its flow, constraints and sign-off
 configuration are those of commit 6ad5e74, at which both sign-off runs were
-made; it adds runs/signoff.csv from the whole run and the records.
+made; it adds runs/signoff.csv from the whole run, the run records and an
+analysis script that the flow does not run (`scripts/placed_startpoints.tcl`).
 
 - Run route-9 (runs/route-9.rst): `make signoff` in a fresh clone of commit
   1ce4a0a with an empty build folder reached GDS in about 5 h (detailed
