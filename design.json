@@ -63,7 +63,10 @@
       "+test=egress",
       "+test=shortue",
       "+test=overrun",
-      "+test=heldclose"
+      "+test=heldclose",
+      "+test=heldstart",
+      "+test=edgeue",
+      "+test=uestarts"
     ]
   },
   "spec": "doc/specification.rst",

@@ -549,6 +549,36 @@ def overrun(lanes):
     return case
 
 
+def edgeue(lanes):
+    case = Case("edgeue", "4-PRB UEs across a subband edge filling the FIFO ahead of a close, with one and "
+                "with two PRBs below the edge", 8, lanes)
+    for below in (1, 2):
+        for index, subband in enumerate((1, 2, 3, 4, 5, 6, 7, 1)):
+            case.ue(0x0B00 + 16 * below + index, 32 * subband - below, 4)
+        case.control(model.OPCODE_CLOSE)
+        case.fill_until_settled(use_vectors=False)
+        case.read(model.REG_REFRESH_CYCLES)
+    case.finish()
+    return case
+
+
+def uestarts(lanes):
+    case = Case("uestarts", "UE starts back to back, each closing the one before as malformed, ahead of a "
+                "close and then ahead of a complete UE", 9, lanes)
+    starts = 140
+    for index in range(starts):
+        case.ue_start_word(0x0C00 + index, 30, 4)
+    case.control(model.OPCODE_CLOSE)
+    case.ue_end()
+    case.fill_until_settled(use_vectors=False)
+    case.read(model.REG_REFRESH_CYCLES)
+    for index in range(starts):
+        case.ue_start_word(0x0D00 + index, 30, 4)
+    case.ue(0x0E00, 30, 4)
+    case.finish()
+    return case
+
+
 BUILDERS = {
     "workload": workload,
     "bist": bist,
@@ -557,6 +587,8 @@ BUILDERS = {
     "egress": egress,
     "shortue": shortue,
     "overrun": overrun,
+    "edgeue": edgeue,
+    "uestarts": uestarts,
 }
 
 

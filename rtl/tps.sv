@@ -172,6 +172,7 @@ module tps #(
     .ue_abort              (ue_abort),
     .whiten_wake           (whiten_wake),
     .column_ready          (column_ready),
+    .end_waiting           (end_waiting),
     .token_valid           (token_valid),
     .token_kind            (token_kind),
     .token_expects_results (token_expects_results),
@@ -441,6 +442,9 @@ module tps #(
   logic        report_idle;
   logic         job_valid;
   logic         job_ready;
+  logic         gram_room;
+  logic         end_waiting;
+  logic         gram_room_both;
   logic [1:0]   job_kind;
   logic [3:0]   job_subband;
   logic [8:0]   job_count;
@@ -464,6 +468,7 @@ module tps #(
     .ue_end        (ue_end),
     .ue_abort      (ue_abort),
     .column_ready  (column_ready),
+    .end_waiting   (end_waiting),
     .whiten_idle   (whiten_idle),
     .bank_complete (bank_complete),
     .bank_newest   (bank_newest),
@@ -475,6 +480,8 @@ module tps #(
     .fb_rd_data    (fb_rd_data),
     .job_valid     (job_valid),
     .job_ready     (job_ready),
+    .gram_room     (gram_room),
+    .gram_room_both(gram_room_both),
     .job_kind      (job_kind),
     .job_subband   (job_subband),
     .job_count     (job_count),
@@ -496,6 +503,8 @@ module tps #(
     .rst             (reset_score),
     .job_valid       (job_valid),
     .job_ready       (job_ready),
+    .gram_room       (gram_room),
+    .gram_room_both  (gram_room_both),
     .job_kind        (job_kind),
     .job_subband     (job_subband),
     .job_count       (job_count),

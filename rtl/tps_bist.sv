@@ -30,7 +30,8 @@ module tps_bist #(
     REQUEST,
     SETTLE,
     MARCH,
-    FINISH
+    FINISH,
+    REST
   } state_t;
 
   // the first operation waits two cycles after active rises, because the
@@ -43,11 +44,16 @@ module tps_bist #(
   // register and the compare
   localparam logic [2:0] FINISH_LAST = 3'd3;
 
+  // request stays high for four cycles after done rises, so that a start
+  // held over the run is accepted no sooner than eight cycles after the end
+  localparam logic [2:0] REST_LAST = 3'd3;
+
   state_t      state;
   logic [2:0]  wait_count;
   logic        accept;
   logic        launch;
   logic        finish;
+  logic        rest_end;
   logic [1:0]  running;
 
   // the gate enable of this unit must also cover the cycle after start,
@@ -55,6 +61,7 @@ module tps_bist #(
   assign accept = start && state == IDLE;
   assign launch = state == SETTLE && wait_count == SETTLE_LAST;
   assign finish = state == FINISH && wait_count == FINISH_LAST;
+  assign rest_end = state == REST && wait_count == REST_LAST;
 
   // run control
   always_ff @(posedge clk) begin
@@ -88,9 +95,14 @@ module tps_bist #(
         end
         FINISH: begin
           if (finish) begin
+            state <= REST;
+            active <= 1'b0;
+          end
+        end
+        REST: begin
+          if (rest_end) begin
             state <= IDLE;
             request <= 1'b0;
-            active <= 1'b0;
           end
         end
         default: begin
@@ -101,7 +113,7 @@ module tps_bist #(
   end
 
   always_ff @(posedge clk) begin
-    if (state == SETTLE || state == FINISH) begin
+    if ((state == SETTLE || state == FINISH || state == REST) && !finish) begin
       wait_count <= wait_count + 3'd1;
     end else begin
       wait_count <= 3'd0;
@@ -197,9 +209,10 @@ module tps_bist #(
 
   // results
   // done and fail_result change only in reset, on the edge that accepts a
-  // start and on the edge that ends the run, at least 2,569 cycles apart.
-  // the bist_done and bist_fail pins rely on this for their five-cycle
-  // multicycle path.
+  // start and on the edge that ends the run. a run lasts at least 2,569
+  // cycles, and the rest keeps the next start at least eight cycles after
+  // the end. the bist_done and bist_fail pins rely on this for their
+  // five-cycle multicycle path.
   always_ff @(posedge clk) begin
     if (rst || accept) begin
       done <= 1'b0;
@@ -215,7 +228,7 @@ module tps_bist #(
       cycles_total <= 16'd0;
     end else if (accept) begin
       cycles_total <= 16'd1;
-    end else if (state != IDLE) begin
+    end else if (state != IDLE && state != REST) begin
       cycles_total <= cycles_total + 16'd1;
     end
   end

@@ -38,6 +38,7 @@ module tps_ingress #(
   output logic              ue_abort,
   output logic              whiten_wake,
   input  logic              column_ready,
+  input  logic              end_waiting,
 
   output logic              token_valid,
   output logic [1:0]        token_kind,
@@ -68,6 +69,12 @@ module tps_ingress #(
   localparam int ENTRIES_PER_LANE = (36 + LANES - 1) / LANES;
   localparam logic [3:0] VECTOR_GAP = 4'(ENTRIES_PER_LANE - 1);
   localparam logic [3:0] COLUMN_GAP = 4'd8;
+
+  // a column may follow a UE start in its third cycle, once the expected
+  // column and the first band's end have been set and the order check has
+  // registered them. a UE start may follow a UE end at once.
+  localparam logic [3:0] START_GAP = 4'd2;
+  localparam logic [3:0] END_GAP = 4'd0;
   localparam logic [8:0] PRB_LAST = 9'd272;
 
   // a word is admitted only while the count leaves room for the input
@@ -110,7 +117,9 @@ module tps_ingress #(
 
   assign input_start = input_data[191:190] == 2'd3 && input_data[189:187] == 3'd3;
   assign input_close = input_data[191:190] == 2'd3 && input_data[189:187] == 3'd0;
-  assign start_seen = input_valid && input_start;
+  // a start packet held over a run waits in the input register until the
+  // run is over, so that it starts a run of its own
+  assign start_seen = input_valid && input_start && mode != HOLD;
   assign input_push = input_valid && !input_start && mode == RUN;
   assign hold_begin = start_seen || bist_begin;
 
@@ -515,28 +524,37 @@ module tps_ingress #(
                     end
                   end
                   3'd1: begin
-                    // an open UE is closed as malformed first, and the
-                    // start is looked at again in a later cycle
-                    if (ue_open) begin
-                      if (token_free && (whiten_free || !ue_good)) begin
+                    // an open UE is closed as malformed in the cycle that
+                    // executes the start, and the whitening takes its abort
+                    // and the new start as one command
+                    if (queue_head.rejected) begin
+                      if (!ue_open) begin
+                        event_reject = 1'b1;
+                        queue_pop = 1'b1;
+                      end else if (token_free && (whiten_free || !ue_good)) begin
+                        do_ue_close = 1'b1;
+                        do_ue_abort = ue_good;
+                        do_token = 1'b1;
+                        next_malformed = 1'b1;
+                        event_reject = 1'b1;
+                        queue_pop = 1'b1;
+                      end
+                    end else if (whiten_free && (token_free || !ue_open)) begin
+                      do_ue_start = 1'b1;
+                      queue_pop = 1'b1;
+                      if (ue_open) begin
                         do_ue_close = 1'b1;
                         do_ue_abort = ue_good;
                         do_token = 1'b1;
                         next_malformed = 1'b1;
                       end
-                    end else if (queue_head.rejected) begin
-                      event_reject = 1'b1;
-                      queue_pop = 1'b1;
-                    end else if (whiten_free) begin
-                      do_ue_start = 1'b1;
-                      queue_pop = 1'b1;
                     end
                   end
                   3'd2: begin
                     if (!ue_open) begin
                       event_orphan = 1'b1;
                       queue_pop = 1'b1;
-                    end else if (token_free && (whiten_free || !ue_good)) begin
+                    end else if (token_free && (whiten_free || !ue_good) && !end_waiting) begin
                       do_ue_close = 1'b1;
                       do_token = 1'b1;
                       queue_pop = 1'b1;
@@ -630,7 +648,11 @@ module tps_ingress #(
       end else if (vector_wait != 4'd0) begin
         vector_wait <= vector_wait - 4'd1;
       end
-      if (do_column || do_ue_start || do_ue_end || do_ue_abort) begin
+      if (do_ue_start) begin
+        whiten_wait <= START_GAP;
+      end else if (do_ue_end) begin
+        whiten_wait <= END_GAP;
+      end else if (do_column || do_ue_abort) begin
         whiten_wait <= COLUMN_GAP;
       end else if (whiten_wait != 4'd0) begin
         whiten_wait <= whiten_wait - 4'd1;

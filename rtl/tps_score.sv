@@ -4,6 +4,8 @@ module tps_score (
 
   input  logic         job_valid,
   output logic         job_ready,
+  output logic         gram_room,
+  output logic         gram_room_both,
   input  logic [1:0]   job_kind,
   input  logic [3:0]   job_subband,
   input  logic [8:0]   job_count,
@@ -169,6 +171,15 @@ module tps_score (
   logic [24:0]  next_recip;
   logic         next_floored;
   logic         next_identity;
+  logic         after_valid;
+  logic [1:0]   after_kind;
+  logic [3:0]   after_subband;
+  logic [8:0]   after_count;
+  logic [24:0]  after_recip;
+  logic         after_floored;
+  logic         after_identity;
+  logic         accept_job;
+  logic         raw_busy;
   logic signed [39:0] raw [16];
 
   logic         current_valid;
@@ -264,29 +275,57 @@ module tps_score (
   logic               output_free;
   logic               abort_sent;
 
-  // job slots: one waiting behind the one being scored
-  assign job_ready = !next_valid && !(reading && current_kind == JOB_SUBBAND);
+  // job slots: two waiting behind the one being scored, in stream order.
+  // The gram sums of a subband job are held in raw until that job reads
+  // them, so only one subband job can wait.
+  assign raw_busy = (next_valid && next_kind == JOB_SUBBAND) || (after_valid && after_kind == JOB_SUBBAND)
+                    || (reading && current_kind == JOB_SUBBAND);
+  assign job_ready = !after_valid && !(job_kind == JOB_SUBBAND && raw_busy);
+  assign accept_job = job_valid && job_ready;
   assign begin_job = !current_valid && next_valid;
   assign scoring = current_valid && current_kind != JOB_ABORT;
+
+  // room for a subband hand-off that stays until the hand-off, with or
+  // without an end job pushed ahead of it
+  assign gram_room = !raw_busy && !after_valid;
+  assign gram_room_both = !raw_busy && !next_valid && !after_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       next_valid <= 1'b0;
-    end else if (job_valid && job_ready) begin
-      next_valid <= 1'b1;
+      after_valid <= 1'b0;
     end else if (begin_job) begin
-      next_valid <= 1'b0;
+      next_valid <= after_valid || accept_job;
+      after_valid <= after_valid && accept_job;
+    end else if (accept_job) begin
+      next_valid <= 1'b1;
+      after_valid <= next_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (job_valid && job_ready) begin
+    if (accept_job && (begin_job ? !after_valid : !next_valid)) begin
       next_kind <= job_kind;
       next_subband <= job_subband;
       next_count <= job_count;
       next_recip <= job_recip;
       next_floored <= job_floored;
       next_identity <= job_identity;
+    end else if (begin_job) begin
+      next_kind <= after_kind;
+      next_subband <= after_subband;
+      next_count <= after_count;
+      next_recip <= after_recip;
+      next_floored <= after_floored;
+      next_identity <= after_identity;
+    end
+    if (accept_job) begin
+      after_kind <= job_kind;
+      after_subband <= job_subband;
+      after_count <= job_count;
+      after_recip <= job_recip;
+      after_floored <= job_floored;
+      after_identity <= job_identity;
     end
     if (begin_job) begin
       current_kind <= next_kind;
@@ -351,7 +390,7 @@ module tps_score (
   // The gram sums shift down one entry a read, so that entry 0 is always
   // the one read. Sums of a subband job are loaded only when they are free.
   always_ff @(posedge clk) begin
-    if (job_valid && job_ready && job_kind == JOB_SUBBAND) begin
+    if (accept_job && job_kind == JOB_SUBBAND) begin
       for (int n = 0; n < 16; n++) begin
         raw[n] <= job_gram[40*n +: 40];
       end
@@ -720,7 +759,7 @@ module tps_score (
     end
   end
 
-  assign score_idle = !current_valid && !next_valid && !result_valid && !tail_valid;
+  assign score_idle = !current_valid && !next_valid && !after_valid && !result_valid && !tail_valid;
 
   // checks
   always @(posedge clk) begin

@@ -13,6 +13,7 @@ module tps_whiten (
   input  logic         ue_end,
   input  logic         ue_abort,
   output logic         column_ready,
+  output logic         end_waiting,
   output logic         whiten_idle,
 
   input  logic [1:0]   bank_complete,
@@ -27,6 +28,8 @@ module tps_whiten (
 
   output logic         job_valid,
   input  logic         job_ready,
+  input  logic         gram_room,
+  input  logic         gram_room_both,
   output logic [1:0]   job_kind,
   output logic [3:0]   job_subband,
   output logic [8:0]   job_count,
@@ -432,11 +435,13 @@ module tps_whiten (
   // 36 cycles after the previous subband's last column, as that column
   // enters its fifth frame. Its first gram term (cycle 51 of the old column)
   // then lands after the old subband's last term (cycle 49) and after the
-  // hand-off in cycle 50, for which scoring must have room now. The first
-  // column of a UE also waits for the aborts ahead, and for an end ahead
-  // unless scoring is empty, so that at most one end waits.
-  assign accumulator_ready = slot_valid[2:0] == 3'd0 && (job_ready || (!sub_ready && slot_valid[4:3] == 2'd0));
-  assign column_start = frame_end && buffer_valid && loaded_valid && loaded_subband == buffer_subband && loaded_current == buffer_current && !(buffer_last && !load_recip_valid) && !(first_column && !accumulator_ready) && !(first_ue_column && (abort_count != 16'd0 || (end_pending && !score_idle))) && !(ue_abort && buffer_current);
+  // hand-off in cycle 50, for which scoring must have room now, behind the
+  // end job that may still be waiting. The first column of a UE also waits
+  // for the aborts ahead. At most one end waits, because the ingress holds
+  // a UE end while end_waiting is high.
+  assign accumulator_ready = slot_valid[2:0] == 3'd0
+                             && ((end_pending ? gram_room_both : gram_room) || (!sub_ready && slot_valid[4:3] == 2'd0));
+  assign column_start = frame_end && buffer_valid && loaded_valid && loaded_subband == buffer_subband && loaded_current == buffer_current && !(buffer_last && !load_recip_valid) && !(first_column && !accumulator_ready) && !(first_ue_column && abort_count != 16'd0) && !(ue_abort && buffer_current);
 
   always_ff @(posedge clk) begin
     if (rst || column_start) begin
@@ -695,6 +700,8 @@ module tps_whiten (
       end_floored <= floored_any;
     end
   end
+
+  assign end_waiting = end_pending;
 
   // nothing in flight here or in scoring
   assign whiten_idle = score_idle && !kill_deferred && !buffer_valid && slot_valid == 6'd0 && !gram_busy && !loading && !sub_ready && !end_pending && abort_count == 16'd0;

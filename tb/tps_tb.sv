@@ -15,7 +15,10 @@ module tps_tb;
   localparam int BIST_CYCLES_SLACK = 16;
   localparam int BIST_LIMIT = 20000;
   localparam int REFRESH_LIMIT = 2400;
+  localparam int REPORT_LIMIT = 2000;
   localparam int HELD_CLOSE_GAP = 9000;
+  localparam int HELD_START_GAP = 8000;
+  localparam int HELD_START_RUNS = 4;
   localparam int MESSAGE_LIMIT = 12;
   localparam logic [31:0] ID_VALUE = 32'h5450_5301;
   localparam logic [8:0] PRB_LAST = 9'd272;
@@ -443,6 +446,27 @@ module tps_tb;
     add_expected(readback(8'h04, 32'h120), 1'b0, '0, '0);
   endtask
 
+  // a start packet accepted right behind another start packet, or right
+  // behind a pin start, is the word held over that run and must start a
+  // second run once it ends
+  task automatic build_held_start();
+    add_command("W", control_word(3'd3), 0, "");
+    add_command("W", control_word(3'd3), 0, "");
+    add_command("G", '0, HELD_START_GAP, "");
+    add_command("W", read_word(8'h04), 0, "");
+    add_expected(readback(8'h04, 32'h20), 1'b0, '0, '0);
+    add_command("W", read_word(8'h0B), 0, "");
+    add_expected(readback(8'h0B, 32'd0), 1'b1, 32'd1, BIST_LIMIT);
+    add_command("G", '0, 100, "");
+
+    // the packet is taken in the last cycle before in_ready falls
+    add_command("P", '0, 3, "");
+    add_command("W", control_word(3'd3), 0, "");
+    add_command("G", '0, HELD_START_GAP, "");
+    add_command("W", read_word(8'h04), 0, "");
+    add_expected(readback(8'h04, 32'h20), 1'b0, '0, '0);
+  endtask
+
   // longest run of neighbor vectors sent back to back
   task automatic find_burst();
     int first;
@@ -665,6 +689,9 @@ module tps_tb;
               if (latency > latency_max) begin
                 latency_max = latency;
               end
+              if (latency > REPORT_LIMIT) begin
+                bench_error($sformatf("report of UE %h left %0d cycles after its last column", report_id, latency));
+              end
             end else begin
               latency_skipped = latency_skipped + 1;
             end
@@ -684,6 +711,9 @@ module tps_tb;
           refresh_readbacks = refresh_readbacks + 1;
           if (word[15:0] > refresh_max) begin
             refresh_max = word[15:0];
+          end
+          if (word[15:0] > REFRESH_LIMIT) begin
+            bench_error($sformatf("REFRESH_CYCLES reads %0d", word[15:0]));
           end
         end
       end
@@ -891,6 +921,10 @@ module tps_tb;
     if (test_name == "heldclose" && held_readbacks == 0) begin
       bench_error("no REFRESH_CYCLES readback after a held close");
     end
+    if (test_name == "heldstart" && bist_runs != HELD_START_RUNS) begin
+      bench_error($sformatf("%0d BIST runs, %0d expected from two starts each with a start packet held",
+                            bist_runs, HELD_START_RUNS));
+    end
 
     $display("run %s: %0d words sent, %0d egress words compared, %0d discarded, %0d mismatches, %0d protocol errors",
              test_name, words_sent, words_compared, words_discarded, mismatches, protocol_errors);
@@ -923,6 +957,8 @@ module tps_tb;
       compare_enabled = 1'b1;
     end else if (test_name == "heldclose") begin
       build_held_close();
+    end else if (test_name == "heldstart") begin
+      build_held_start();
     end else begin
       read_stimulus({case_folder, "/", test_name, ".in"});
       read_expected({case_folder, "/", test_name, ".out"});

@@ -54,6 +54,8 @@ module tps_tb_protocol (
   int unsigned start_cycle = 0;
   int unsigned ready_low_from = 0;
   logic        done_rose = 1'b0;
+  logic        start_offered = 1'b0;
+  logic        held_start = 1'b0;
 
   initial begin
     errors = 0;
@@ -79,6 +81,8 @@ module tps_tb_protocol (
       reset_length = low_cycles;
       since_release = 0;
       bist_pending = 1'b0;
+      held_start = 1'b0;
+      start_offered = 1'b0;
       if (low_cycles >= RESET_SETTLE) begin
         armed = 1'b1;
       end
@@ -152,6 +156,17 @@ module tps_tb_protocol (
         protocol_error($sformatf("scan_out is %h with scan_en and test_mode low", scan_out));
       end
 
+      // a start packet taken in the last cycle before in_ready falls for a
+      // run is the word held over that run, and starts the next run
+      if (start_offered && in_ready === 1'b0) begin
+        held_start = 1'b1;
+      end
+      start_offered = 1'b0;
+      if (!reset_low && bist_pending && in_valid === 1'b1 && in_ready === 1'b1 && in_data[191:190] == 2'd3
+          && in_data[189:187] == 3'd3) begin
+        start_offered = 1'b1;
+      end
+
       // bist start events
       if (!reset_low && !bist_pending) begin
         if (in_valid === 1'b1 && in_ready === 1'b1 && in_data[191:190] == 2'd3 && in_data[189:187] == 3'd3) begin
@@ -181,7 +196,12 @@ module tps_tb_protocol (
             if (bist_cycles_last > bist_cycles_max) begin
               bist_cycles_max = bist_cycles_last;
             end
-            bist_pending = 1'b0;
+            bist_pending = held_start;
+            if (held_start) begin
+              start_cycle = cycle;
+              ready_low_from = cycle;
+            end
+            held_start = 1'b0;
           end
         end else if (!bist_pending) begin
           protocol_error("bist_done fell with no BIST run started");
