@@ -108,6 +108,7 @@ module tps #(
   logic               ue_abort;
   logic               whiten_wake;
   logic               column_ready;
+  logic               end_waiting;
   logic               token_valid;
   logic [1:0]         token_kind;
   logic               token_expects_results;
@@ -443,7 +444,6 @@ module tps #(
   logic         job_valid;
   logic         job_ready;
   logic         gram_room;
-  logic         end_waiting;
   logic         gram_room_both;
   logic [1:0]   job_kind;
   logic [3:0]   job_subband;

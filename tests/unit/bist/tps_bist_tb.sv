@@ -455,7 +455,13 @@ module tps_bist_tb;
     if (limit >= 30000) begin
       report_error("no done");
     end
+
+    // request stays high through the four cycles of rest after done
     repeat (2) @(posedge clk);
+    if (!request) begin
+      report_error("request fell before the rest after done ended");
+    end
+    repeat (4) @(posedge clk);
   endtask
 
   task automatic check_run(input string label, input logic [MACROS-1:0] fail_expected, input int wait_cycles);

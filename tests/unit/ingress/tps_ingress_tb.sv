@@ -77,6 +77,7 @@ module tps_ingress_tb;
   logic              ue_abort;
   logic              whiten_wake;
   logic              column_ready;
+  logic              end_waiting;
   logic              token_valid;
   logic [1:0]        token_kind;
   logic              token_expects_results;
@@ -132,6 +133,7 @@ module tps_ingress_tb;
     .ue_abort              (ue_abort),
     .whiten_wake           (whiten_wake),
     .column_ready          (column_ready),
+    .end_waiting           (end_waiting),
     .token_valid           (token_valid),
     .token_kind            (token_kind),
     .token_expects_results (token_expects_results),
@@ -261,13 +263,18 @@ module tps_ingress_tb;
   end
 
   // whitening stand-in
+  // a command keeps the next one 9 cycles away after a column or an abort,
+  // 3 after a UE start and 1 after a UE end
   int                whiten_timer = 0;
   int                last_whiten = -1000;
+  int                whiten_spacing = 1;
+  int                end_timer = 0;
   logic              column_ready_q;
   logic              column_hold = 1'b0;
   logic              whiten_idle;
 
-  assign whiten_idle = whiten_timer == 0;
+  assign whiten_idle = whiten_timer == 0 && end_timer == 0;
+  assign end_waiting = end_timer != 0;
 
   always @(posedge clk) begin
     column_ready <= !column_hold && $urandom_range(0, 3) != 0;
@@ -275,12 +282,31 @@ module tps_ingress_tb;
     if (whiten_timer > 0) begin
       whiten_timer <= whiten_timer - 1;
     end
+    if (end_timer > 0) begin
+      end_timer <= end_timer - 1;
+    end
     if (ue_start || column_valid || ue_end || ue_abort) begin
-      if (cycle - last_whiten < 9) begin
+      if (cycle - last_whiten < whiten_spacing) begin
         report_error($sformatf("whitening command %0d cycles after the last", cycle - last_whiten));
       end
       last_whiten <= cycle;
       whiten_timer <= 20;
+      if (ue_start) begin
+        whiten_spacing <= 3;
+      end else if (column_valid || ue_abort) begin
+        whiten_spacing <= 9;
+      end else begin
+        whiten_spacing <= 1;
+      end
+    end
+
+    // the end job waits in the whitening for a random time, and no second
+    // UE end may come while it does
+    if (ue_end) begin
+      if (end_timer != 0) begin
+        report_error("UE end while the last end still waits");
+      end
+      end_timer <= $urandom_range(1, 60);
     end
     if (column_valid && !column_ready_q) begin
       report_error("column taken without column_ready");
@@ -740,8 +766,20 @@ module tps_ingress_tb;
         end
       end
       if (ue_start || column_valid || ue_end || ue_abort) begin
-        if (32'(ue_start) + 32'(column_valid) + 32'(ue_end) + 32'(ue_abort) != 1) begin
+        // a UE start that closes a good UE carries that UE's abort
+        if (32'(ue_start) + 32'(column_valid) + 32'(ue_end) + 32'(ue_abort) != 1
+            && !(ue_start && ue_abort && !column_valid && !ue_end)) begin
           report_error("two whitening commands at once");
+        end
+        if (ue_start && ue_abort) begin
+          if (expected_whiten.size() < 2 || expected_whiten[0].kind != WHITEN_ABORT
+              || expected_whiten[1].kind != WHITEN_START) begin
+            report_error("UE start with an abort where none was expected");
+          end else begin
+            void'(expected_whiten.pop_front());
+            delivered_whiten++;
+            total_whiten++;
+          end
         end
         if (expected_whiten.size() == 0) begin
           report_error("unexpected whitening command");

@@ -11,6 +11,8 @@ module tps_score_tb;
   logic         rst;
   logic         job_valid;
   logic         job_ready;
+  logic         gram_room;
+  logic         gram_room_both;
   logic [1:0]   job_kind;
   logic [3:0]   job_subband;
   logic [8:0]   job_count;
@@ -34,6 +36,8 @@ module tps_score_tb;
     .rst            (rst),
     .job_valid      (job_valid),
     .job_ready      (job_ready),
+    .gram_room      (gram_room),
+    .gram_room_both (gram_room_both),
     .job_kind       (job_kind),
     .job_subband    (job_subband),
     .job_count      (job_count),
@@ -188,8 +192,13 @@ module tps_score_tb;
       job_floored <= floored[0];
       job_identity <= identity[0];
       job_gram <= gram;
+
+      // job_ready depends on the job offered, so it is read once the new
+      // job is on the inputs
+      #1;
       while (!job_ready) begin
         @(negedge clk);
+        #1;
       end
       @(negedge clk);
       job_valid <= 1'b0;

@@ -35,6 +35,9 @@ module tps_whiten_tb;
   logic         ue_end;
   logic         ue_abort;
   logic         column_ready;
+  logic         end_waiting;
+  logic         gram_room;
+  logic         gram_room_both;
   logic         whiten_idle;
   logic [1:0]   bank_complete;
   logic         bank_newest;
@@ -81,6 +84,7 @@ module tps_whiten_tb;
     .ue_end       (ue_end),
     .ue_abort     (ue_abort),
     .column_ready (column_ready),
+    .end_waiting  (end_waiting),
     .whiten_idle  (whiten_idle),
     .bank_complete(bank_complete),
     .bank_newest  (bank_newest),
@@ -92,6 +96,8 @@ module tps_whiten_tb;
     .fb_rd_data   (fb_rd_data),
     .job_valid    (job_valid),
     .job_ready    (job_ready),
+    .gram_room    (gram_room),
+    .gram_room_both(gram_room_both),
     .job_kind     (job_kind),
     .job_subband  (job_subband),
     .job_count    (job_count),
@@ -113,6 +119,8 @@ module tps_whiten_tb;
     .rst            (rst),
     .job_valid      (job_valid),
     .job_ready      (job_ready),
+    .gram_room      (gram_room),
+    .gram_room_both (gram_room_both),
     .job_kind       (job_kind),
     .job_subband    (job_subband),
     .job_count      (job_count),
@@ -406,6 +414,10 @@ module tps_whiten_tb;
           @(negedge clk);
         end
         END, ABORT: begin
+          // the ingress holds a UE end while the last end job still waits
+          while (int'(kind) == END && end_waiting) begin
+            @(negedge clk);
+          end
           if (int'(kind) == END) begin
             ue_end <= 1'b1;
           end else begin
