@@ -59,8 +59,9 @@ signoff: flow-place flow-finish
 	  openroad -exit -threads 2 scripts/check_layout.tcl || status=1
 	bash scripts/own_check.sh scan_shift bash scripts/scan_shift.sh $(TPS_RESULTS)/6_final.odb || status=1
 	bash scripts/own_check.sh check_idle_power bash scripts/check_idle_power.sh || status=1
-	wait $$run || true
+	wait $$run || status=1
 	tail -40 build/signoff/tps.log
+	bash scripts/signoff_verdict.sh build/signoff/tps.log || status=1
 	exit $$status
 
 # hand-off views into build/views: GDS, abstract LEF, netlist, SPEF, one Liberty a corner and the SDC of

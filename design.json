@@ -64,7 +64,7 @@
       "+test=shortue",
       "+test=overrun",
       "+test=heldclose",
-      "+test=heldstart",
+      "+test=bistorder",
       "+test=edgeue",
       "+test=uestarts"
     ]

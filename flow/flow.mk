@@ -33,7 +33,8 @@ ORFS_LATE = $(ORFS) DONT_USE_CELLS='$(TPS_DONT_USE_LATE)' TPS_PORT_BUFFER=$(TPS_
 # stages with stamps (scripts/stage.sh): each runs again only when its inputs, or the stage before it, changed
 TPS_STAMPS = $(TPS_WORK)/stamps
 STAGE = bash $(CURDIR)/scripts/stage.sh $(TPS_STAMPS)
-TPS_SYNTH_INPUTS = design.json rtl flow/config.mk flow/flow.sdc flow/synth_keep.tcl
+TPS_SYNTH_INPUTS = design.json rtl flow/config.mk flow/flow.sdc constraints/tps_at_speed.sdc \
+  constraints/tps_environment.sdc flow/synth_keep.tcl
 TPS_PLACE_INPUTS = flow/floorplan_size.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl \
   flow/pins.tcl flow/scan_stitch.tcl flow/resize_post.tcl
 TPS_CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_trim.tcl flow/scan_restitch.tcl flow/port_buffers.tcl

@@ -121,6 +121,7 @@ module tps #(
   logic               run_request;
   logic               drain_done;
   logic               run_done;
+  logic               run_finished;
   logic [MACROS-1:0]  run_result;
   logic [15:0]        run_cycles;
   logic [15:0]        run_cycles_2p;
@@ -185,7 +186,7 @@ module tps #(
     .bist_begin            (bist_trigger),
     .bist_request          (run_request),
     .drain_done            (drain_done),
-    .bist_done             (run_done),
+    .bist_done             (run_finished),
     .bist_result           (run_result),
     .bist_cycles           (run_cycles),
     .bist_cycles_2p        (run_cycles_2p),
@@ -600,6 +601,7 @@ module tps #(
     .data_1p      (data_1p),
     .fail         (macro_fail),
     .done         (run_done),
+    .finished     (run_finished),
     .fail_result  (run_result),
     .cycles_2p    (run_cycles_2p),
     .cycles_1p    (run_cycles_1p),
@@ -607,8 +609,8 @@ module tps #(
   );
 
   // result pins
-  // they follow done and fail_result one cycle later, so they too change
-  // only at the start and the end of a run
+  // they follow done and fail_result one cycle later, so bist_done changes
+  // only at the start and the end of a run, and bist_fail only at the end
   always_ff @(posedge free_clk) begin
     bist_done <= run_done;
     bist_fail <= run_result;

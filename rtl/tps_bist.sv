@@ -19,6 +19,7 @@ module tps_bist #(
 
   input  logic [MACROS-1:0] fail,
   output logic              done,
+  output logic              finished,
   output logic [MACROS-1:0] fail_result,
   output logic [15:0]       cycles_2p,
   output logic [15:0]       cycles_1p,
@@ -55,6 +56,7 @@ module tps_bist #(
   logic        finish;
   logic        rest_end;
   logic [1:0]  running;
+  logic [15:0] run_count;
 
   // the gate enable of this unit must also cover the cycle after start,
   // because request only rises on the edge that ends start
@@ -137,6 +139,7 @@ module tps_bist #(
     logic        bus_read;
     logic        bus_data;
     logic [7:0]  bus_address;
+    logic [15:0] count;
     logic [15:0] cycles;
 
     assign descending = element == 3'd3 || element == 3'd4;
@@ -189,9 +192,17 @@ module tps_bist #(
 
     always_ff @(posedge clk) begin
       if (rst || accept) begin
-        cycles <= 16'd0;
+        count <= 16'd0;
       end else if (sequencing) begin
-        cycles <= cycles + 16'd1;
+        count <= count + 16'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        cycles <= 16'd0;
+      end else if (finish) begin
+        cycles <= count;
       end
     end
   end
@@ -208,28 +219,46 @@ module tps_bist #(
   assign cycles_1p = g_group[1].cycles;
 
   // results
-  // done and fail_result change only in reset, on the edge that accepts a
-  // start and on the edge that ends the run. a run lasts at least 2,569
-  // cycles, and the rest keeps the next start at least eight cycles after
-  // the end. the bist_done and bist_fail pins rely on this for their
-  // five-cycle multicycle path.
+  // The results of a run are kept until the next run ends, so that reads
+  // queued ahead of a start still find them. done falls on the edge that
+  // accepts a start and rises with the results on the edge that ends the
+  // run. a run lasts at least 2,569 cycles, and the rest keeps the next
+  // start at least eight cycles after the end. the bist_done and bist_fail
+  // pins rely on this for their five-cycle multicycle path.
   always_ff @(posedge clk) begin
     if (rst || accept) begin
       done <= 1'b0;
-      fail_result <= '0;
     end else if (finish) begin
       done <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      finished <= 1'b0;
+      fail_result <= '0;
+    end else if (finish) begin
+      finished <= 1'b1;
       fail_result <= fail;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cycles_total <= 16'd0;
+      run_count <= 16'd0;
     end else if (accept) begin
-      cycles_total <= 16'd1;
+      run_count <= 16'd1;
     end else if (state != IDLE && state != REST) begin
-      cycles_total <= cycles_total + 16'd1;
+      run_count <= run_count + 16'd1;
+    end
+  end
+
+  // the count reaches start to done on the edge that ends the run
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cycles_total <= 16'd0;
+    end else if (finish) begin
+      cycles_total <= run_count + 16'd1;
     end
   end
 

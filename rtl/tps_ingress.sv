@@ -177,9 +177,7 @@ module tps_ingress #(
           mode_next = INIT;
         end
       end
-      default: begin
-        mode_next = INIT;
-      end
+      default: mode_next = INIT;
     endcase
   end
 
@@ -596,9 +594,6 @@ module tps_ingress #(
             do_refresh_start = 1'b1;
             queue_pop = 1'b1;
           end
-        end
-
-        default: begin
         end
       endcase
     end

@@ -88,8 +88,8 @@ reason = "the state register only ever holds its three named codes, so the defau
 
 [[coverage.exclude]]
 module = "tps_ingress"
-text = ["default: begin"]
-reason = "the admission mode and the dispatch phase only ever hold their three named codes, so their default arms cannot be entered"
+text = ["default: mode_next = INIT;"]
+reason = "the admission mode only ever holds its three named codes, so its default arm cannot be entered"
 
 [[coverage.exclude]]
 module = "tps_factor_exponent"

@@ -18,7 +18,11 @@ module tps_tb;
   localparam int REPORT_LIMIT = 2000;
   localparam int HELD_CLOSE_GAP = 9000;
   localparam int HELD_START_GAP = 8000;
-  localparam int HELD_START_RUNS = 4;
+  localparam int BIST_ORDER_GAP = 4000;
+  localparam int BIST_ORDER_RUNS = 6;
+  localparam int BIST_RUN_MINIMUM = 2569;
+  localparam logic [31:0] MARCH_CYCLES_2P = 32'd1280;
+  localparam logic [31:0] MARCH_CYCLES_1P = 32'd2560;
   localparam int MESSAGE_LIMIT = 12;
   localparam logic [31:0] ID_VALUE = 32'h5450_5301;
   localparam logic [8:0] PRB_LAST = 9'd272;
@@ -446,18 +450,43 @@ module tps_tb;
     add_expected(readback(8'h04, 32'h120), 1'b0, '0, '0);
   endtask
 
-  // a start packet accepted right behind another start packet, or right
-  // behind a pin start, is the word held over that run and must start a
-  // second run once it ends
-  task automatic build_held_start();
-    add_command("W", control_word(3'd3), 0, "");
-    add_command("W", control_word(3'd3), 0, "");
-    add_command("G", '0, HELD_START_GAP, "");
+  // reads queued ahead of a start packet find the last run's results, and
+  // a start packet held over a run, behind another start packet or behind a
+  // pin start, starts a run of its own once that run ends
+  task automatic read_bist_results(input logic with_fail);
     add_command("W", read_word(8'h04), 0, "");
     add_expected(readback(8'h04, 32'h20), 1'b0, '0, '0);
     add_command("W", read_word(8'h0B), 0, "");
-    add_expected(readback(8'h0B, 32'd0), 1'b1, 32'd1, BIST_LIMIT);
-    add_command("G", '0, 100, "");
+    add_expected(readback(8'h0B, 32'd0), 1'b1, BIST_RUN_MINIMUM, BIST_LIMIT);
+    add_command("W", read_word(8'h0C), 0, "");
+    add_expected(readback(8'h0C, MARCH_CYCLES_2P), 1'b0, '0, '0);
+    add_command("W", read_word(8'h0D), 0, "");
+    add_expected(readback(8'h0D, MARCH_CYCLES_1P), 1'b0, '0, '0);
+    if (with_fail) begin
+      add_command("W", read_word(8'h0A), 0, "");
+      add_expected(readback(8'h0A, 32'd0), 1'b0, '0, '0);
+    end
+  endtask
+
+  task automatic build_bist_order();
+    logic [191:0] word;
+    add_command("W", control_word(3'd3), 0, "");
+    add_command("W", control_word(3'd3), 0, "");
+    add_command("G", '0, HELD_START_GAP, "");
+
+    read_bist_results(1'b0);
+    add_command("W", control_word(3'd3), 0, "");
+    add_command("G", '0, BIST_ORDER_GAP, "");
+
+    for (int index = 0; index < 30; index++) begin
+      word = '0;
+      word[184:176] = 9'(index * 9);
+      word[21:0] = 22'(index + 1);
+      add_command("W", word, 0, "");
+    end
+    read_bist_results(1'b1);
+    add_command("W", control_word(3'd3), 0, "");
+    add_command("G", '0, BIST_ORDER_GAP, "");
 
     // the packet is taken in the last cycle before in_ready falls
     add_command("P", '0, 3, "");
@@ -921,9 +950,9 @@ module tps_tb;
     if (test_name == "heldclose" && held_readbacks == 0) begin
       bench_error("no REFRESH_CYCLES readback after a held close");
     end
-    if (test_name == "heldstart" && bist_runs != HELD_START_RUNS) begin
-      bench_error($sformatf("%0d BIST runs, %0d expected from two starts each with a start packet held",
-                            bist_runs, HELD_START_RUNS));
+    if (test_name == "bistorder" && bist_runs != BIST_ORDER_RUNS) begin
+      bench_error($sformatf("%0d BIST runs, %0d expected from four starts and two start packets held",
+                            bist_runs, BIST_ORDER_RUNS));
     end
 
     $display("run %s: %0d words sent, %0d egress words compared, %0d discarded, %0d mismatches, %0d protocol errors",
@@ -957,8 +986,8 @@ module tps_tb;
       compare_enabled = 1'b1;
     end else if (test_name == "heldclose") begin
       build_held_close();
-    end else if (test_name == "heldstart") begin
-      build_held_start();
+    end else if (test_name == "bistorder") begin
+      build_bist_order();
     end else begin
       read_stimulus({case_folder, "/", test_name, ".in"});
       read_expected({case_folder, "/", test_name, ".out"});

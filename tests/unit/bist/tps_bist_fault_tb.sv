@@ -260,6 +260,8 @@ module tps_bist_fault_tb;
   int                done_cycle;
   logic [MACROS-1:0] expected;
   logic              wait_timeout;
+  logic              held_result;
+  logic              done_fell;
   string             result;
   logic [31:0]       fail_expected;
   logic [31:0]       fail_register;
@@ -415,6 +417,43 @@ module tps_bist_fault_tb;
       $display("BENCH ERROR: the registers were not all read back");
       errors = errors + 1;
     end
+
+    // a second run, with the fault taken out: the first run's result stays
+    // on bist_fail until the second run ends, and then clears
+    bist_start <= 1'b1;
+    repeat (4) @(posedge clk);
+    bist_start <= 1'b0;
+    wait_timeout = 1'b1;
+    held_result = 1'b1;
+    done_fell = 1'b0;
+    for (int count = 0; count < BIST_LIMIT; count++) begin
+      @(posedge clk);
+      if (bist_done === 1'b0) begin
+        done_fell = 1'b1;
+      end
+      if (done_fell && bist_done === 1'b1) begin
+        wait_timeout = 1'b0;
+        break;
+      end
+      if (bist_fail !== expected) begin
+        held_result = 1'b0;
+      end
+    end
+    repeat (6) @(posedge clk);
+    if (wait_timeout) begin
+      $display("BENCH ERROR: the second run gave no bist_done within %0d cycles", BIST_LIMIT);
+      errors = errors + 1;
+    end
+    if (!held_result) begin
+      $display("BENCH ERROR: bist_fail left %b during the second run", expected);
+      errors = errors + 1;
+    end
+    if (bist_fail !== '0) begin
+      $display("BENCH ERROR: bist_fail %b after the second run, which had no fault", bist_fail);
+      errors = errors + 1;
+    end
+    $display("second run %s macro %0d: bist_fail kept %b until its end, then %b", fault, target,
+             held_result, bist_fail);
 
     if (errors == 0) begin
       $display("BENCH PASS");
