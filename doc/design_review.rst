@@ -375,3 +375,65 @@ Found in implementation
      - passes: one slew driver swapped, nothing open after the pass
        (setup +2.9 ps, hold +1.5 ps by the flow's extracted timing)
 
+
+After release 1.0
+-----------------
+
+These rows come from legal traffic that release 1.0 handled against the
+interface document or missed the specification's limits with. Each failing
+case is a bench run that fails on release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - I15
+     - Two BIST start packets accepted at consecutive edges, or a start
+       packet taken as the held word of a run started by ``bist_start``,
+       gave one run. The ingress took the held start packet out of the input
+       register at once, while the controller still held its request and
+       ignored it.
+     - high
+     - The ingress leaves a start packet in the input register while it
+       holds for a run, so it starts its own run once the run ends. The
+       controller keeps its request for 4 cycles after ``done``, so
+       ``bist_done`` stays high for at least 8 cycles before the next run
+       and its 5-cycle multicycle still holds.
+     - Bench run ``bistorder`` (a run from each of two held packets) and the
+       port monitor's held-start rule.
+     - passes
+   * - I16
+     - 140 UE starts back to back, each closing the open UE as malformed,
+       cost two whitening commands of 9 cycles each a word: ``REFRESH_CYCLES``
+       3,238 behind a close, and 2,391 cycles from the last column of a UE
+       behind them to its report.
+     - high
+     - A UE start that finds a UE open closes it and opens the new UE in
+       the same cycle, with the abort and the start as one whitening
+       command. A column may follow a UE start in its third cycle and a UE
+       start may follow a UE end at once.
+     - Bench run ``uestarts``.
+     - passes: refresh 1,255, report 656 cycles
+   * - I17
+     - 4-PRB UEs across a subband edge took 216 cycles each against 162 for
+       their 18 words, so a close behind seven of them read
+       ``REFRESH_CYCLES`` 2,482. The first column of a new subband waited
+       for the scoring unit's only waiting slot, which the previous UE's end
+       job held, and the first column of a UE waited for the scoring unit to
+       empty.
+     - high
+     - The scoring unit keeps two jobs waiting behind the one it scores,
+       only one of them a subband job, since its sums sit in the unit's raw
+       registers. A subband hand-off needs room behind any end job still
+       waiting, and the ingress holds a UE end while the whitening still
+       holds one, so at most one end waits. Such a UE now takes 198 cycles,
+       two 36-cycle subband and UE changes and 14 columns of 9.
+     - Bench run ``edgeue``.
+     - passes: refresh 2,364 (one PRB below the edge) and 2,356 (two),
+       report 1,607 cycles

@@ -126,7 +126,8 @@ report and both factor banks are marked incomplete.
 After ``rst_n`` rises the live covariance is cleared, which takes 81 cycles at
 4 lanes. ``in_ready`` and ``out_valid`` stay low until then, and the first
 word is accepted at the first rising edge at which ``in_valid`` and
-``in_ready`` are both high. Configuration registers are back at their reset
+``in_ready`` are both high. Counting the first rising edge with ``rst_n``
+high as edge 0, that is edge 92 at the earliest (65 at 6 lanes). Configuration registers are back at their reset
 values, so a non-default forgetting shift or diagonal load must be written
 again before the first neighbor vector.
 
@@ -164,15 +165,20 @@ Memory BIST
 
 Every macro has an at-speed March C- test from the block's own controller. A
 run is started by a rising edge of ``bist_start`` or by a BIST start packet on
-the ingress (control opcode 3). A start is honoured only while no run is
+the ingress (control opcode 3). ``bist_start`` must stay high for at least 2
+cycles of ``clk`` and low for at least 2 before its next rise. A start is honoured only while no run is
 requested or running and no reset is being applied. Once started, the block
 stops accepting words and begins the run when its datapath has drained and
 every finished UE's report has reached the egress queue. It does not wait for
 ``out_ready``. A UE still open at that point is closed with an aborted report.
+A start packet taken as the word held over a run starts a run of its own once
+that run ends.
 
 ``bist_done`` falls when the run starts and rises when it ends. The result is
 read on ``bist_fail``, one bit a macro, no sooner than five cycles after
 ``bist_done`` rises, and ``bist_done`` is sampled at most every five cycles.
+When a held start packet follows a run, ``bist_done`` stays high for 8 cycles
+before it falls again.
 The same result is in register ``BIST_FAIL`` and the run length in
 ``BIST_CYCLES``, both readable with a configuration read. After a run the
 datapath is as after reset, while configuration, counters and status are

@@ -4,6 +4,7 @@ Interface
 The block has one clock, ``clk``, and one synchronous active-low reset,
 ``rst_n``. Ingress and egress are valid/ready interfaces. A transfer takes
 place on a rising edge of ``clk`` at which both valid and ready are high.
+While ``in_ready`` is low the source may change or withdraw its word.
 
 Ports
 -----
@@ -62,8 +63,8 @@ control        13:11         Opcode: 0 window close, 1 UE start, 2 UE end, 3 BIS
 
 A configuration write carries its data in ``in_data[31:0]``. A UE start
 carries the UE identifier in ``in_data[15:0]``, the first PRB in
-``in_data[24:16]`` and the PRB count in ``in_data[33:25]``. Control opcodes 4
-to 7 are ignored.
+``in_data[24:16]`` and the PRB count in ``in_data[33:25]``. Data bits that a
+kind does not use are ignored. Control opcodes 4 to 7 are ignored.
 
 Packets
 -------
@@ -79,17 +80,22 @@ Neighbor vector
 
 Window close
     Copies the live covariance to the closed bank and starts a refresh, which
-    factors all nine subbands into the factor bank that is not in use. The
+    factors all nine subbands into the factor bank that is not in use. That
+    bank loses its complete flag when the refresh starts, before dispatch
+    resumes after the copy. The
     diagonal load in force when the close is executed is used. A close that
     finds a refresh running is not executed: it sets ``OVERRUN`` and counts in
-    ``OVERRUN_COUNT``, and traffic is not held. A refresh ends within 2,400
-    cycles of the acceptance of its close packet.
+    ``OVERRUN_COUNT``, and traffic is not held. ``REFRESH_BUSY`` falls one
+    cycle after the new bank is marked complete, and a close executed in that
+    cycle is not executed. A refresh ends within 2,400 cycles of the
+    acceptance of its close packet.
 
 UE start
     Opens a UE with its identifier, first PRB and PRB count. It is rejected,
     counted in ``REJECT_COUNT`` and never opened if the count is below 4 or
     above 272, or if the range ends above PRB 272. A UE start while another UE
-    is open closes the open UE as malformed first. At its start the UE latches
+    is open closes the open UE as malformed first, and a rejected one then
+    counts the reject. At its start the UE latches
     the newest complete factor bank, or identity factors if no refresh has
     completed since reset or since the last BIST run.
 
@@ -99,8 +105,8 @@ Own-UE column
     port 0 for the range's PRBs in that subband in ascending order, then
     ports 1, 2 and 3. A column that is not the next expected one marks the UE
     malformed, and its later columns are consumed until its UE end. A column
-    above PRB 272 is dropped and counted in ``PRB_DROP_COUNT`` and does not
-    disturb the open UE. A column with no UE open is dropped and counted in
+    above PRB 272 is counted in ``PRB_DROP_COUNT`` alone, whether or not a UE
+    is open, and does not disturb the open UE. A column with no UE open is dropped and counted in
     ``ORPHAN_COUNT``.
 
 UE end
@@ -114,7 +120,9 @@ Configuration write
 
 Configuration read
     Answered by one readback word on egress, in stream order with the
-    reports. A read behind a UE end leaves after that UE's report.
+    reports. A read behind a UE end leaves after that UE's report. A read
+    returns the value at its execution, after every packet ahead of it and
+    none behind it. Refresh ends and egress drops count up to that cycle.
 
 BIST start
     Starts a memory BIST run, as does a rising edge of ``bist_start``. See
@@ -134,8 +142,8 @@ Header bits Meaning
 =========== ==============================================================
 61          Malformed
 60          Aborted by a BIST run
-59          Identity factors were used
-58          Some subband of the range had a floored pivot
+59          Identity factors were used (0 in a header-only report)
+58          Some subband of the range had a floored pivot (0 in a header-only report)
 56:48       First PRB
 47:39       PRB count
 15:0        UE identifier
@@ -146,7 +154,7 @@ Body bits   Meaning
 =========== ==============================================================
 61:58       Index: 0 to 8 subband, 9 wideband
 57          Empty: the range does not touch the subband (fields below are 0)
-56          Floored pivot in this subband's factors (wideband: in any)
+56          Floored pivot in this subband's factors (wideband: in any subband of the range)
 55          Identity factors
 54          Rank minus one
 53:49       TPMI
@@ -204,7 +212,7 @@ Addr   Name                Access Reset        Contents
 0x08   ``ORPHAN_COUNT``    RO     0            [15:0] columns and UE ends with no UE open
 0x09   ``REJECT_COUNT``    RO     0            [15:0] UE starts rejected
 0x0A   ``BIST_FAIL``       RO     0            [MACROS-1:0] result of the last BIST run
-0x0B   ``BIST_CYCLES``     RO     0            [15:0] last run, start to done
+0x0B   ``BIST_CYCLES``     RO     0            [15:0] last run, accepted start to done
 0x0C   ``BIST_CYCLES_2P``  RO     0            [15:0] March length of the two-port macros
 0x0D   ``BIST_CYCLES_1P``  RO     0            [15:0] March length of the single-port macros
 0x0E   ``REFRESH_CYCLES``  RO     0            [15:0] last refresh, close accepted to bank complete
@@ -221,7 +229,7 @@ Bit    Name              Meaning
 4      ``REJECT``        A UE start was rejected (sticky, write 1 to clear)
 5      ``BIST_DONE``     A BIST run has finished since reset
 6      ``BIST_FAIL``     Some macro failed the last BIST run
-7      ``REFRESH_BUSY``  A refresh is running
+7      ``REFRESH_BUSY``  A refresh is running. It falls one cycle after the new bank is marked complete, so a read in that cycle sees bits 7 and 8 both set
 8      ``FACTORS_VALID`` Some factor bank is complete
 ====== ================= ============================================================
 
@@ -238,7 +246,9 @@ to three rising edges after ``rst_n`` falls, and a word transferred at those
 edges is lost with the rest of the block's contents. From then on, and until
 the live covariance has been cleared after reset, ``in_ready`` and
 ``out_valid`` are low. The clearing takes ``9 * ceil(36 / LANES)`` cycles,
-81 at 4 lanes. Reset clears every register, counter, status bit and queue,
+81 at 4 lanes. Counting the first rising edge with ``rst_n`` high as edge 0,
+the first transfer can take place at edge ``9 * ceil(36 / LANES) + 11``, 92 at
+4 lanes and 65 at 6. Reset clears every register, counter, status bit and queue,
 closes any open UE without a report, and marks both factor banks incomplete.
 Words that were in the block when reset was applied are lost.
 
@@ -246,32 +256,49 @@ Memory BIST
 -----------
 
 A run is started by a BIST start packet or by a rising edge of
-``bist_start``, which passes a two-flop synchronizer. After a start packet is
+``bist_start``, which passes a two-flop synchronizer. ``bist_start`` must be
+high for at least 2 cycles of ``clk``, and low for at least 2 before its next
+rise, so that the synchronizer sees every start. After a start packet is
 accepted, ``in_ready`` falls two cycles later. The start packet itself is
 consumed, and the one word accepted in the cycle after it is held in the input
-register and executed after the run. A start by the pin lowers ``in_ready``
-in the same way.
+register and executed after the run. After a rise of ``bist_start``,
+``in_ready`` falls 4 cycles later, or 5 when the synchronizer's first stage
+misses the edge, and the word accepted in the cycle before the fall is held in
+the same way. A held start packet starts a run of its own once the run ends.
 
 The run begins once the ingress FIFO is empty, the lanes are idle, no refresh
 is running, whitening and scoring are empty, and every finished UE's report
 has been offered to the egress queue. It does not wait for ``out_ready``. A UE
 that is still open at that point is closed with an aborted header-only
-report. Every macro then runs March C- at core speed, all at once. During the
-run the datapath is held in reset. Afterwards it is as after reset, with the
-live covariance cleared and both factor banks incomplete, while configuration
-registers, counters and status are kept. ``in_ready`` then rises again.
+report, which for a malformed UE has both bits 61 and 60 set. Every macro then
+runs March C- at core speed, all at once. During the run the datapath is held
+in reset. Afterwards it is as after reset, with the live covariance cleared
+and both factor banks incomplete, while configuration registers, counters,
+status and the egress queue with its words are kept. ``in_ready`` then rises
+again.
 
 A window close that is the word held in the input register is executed after
 the run. ``REFRESH_CYCLES`` still counts its refresh from the close's
 acceptance, so the figure then includes the run (about 3,600 cycles), and
 the refresh limit of 2,400 cycles does not apply to such a close.
 
-``bist_done`` falls when a run starts and rises when it ends. ``bist_fail``
-changes only in the cycle in which ``bist_done`` rises and stays stable while
-``bist_done`` is high. The tester must wait at least five cycles after
-``bist_done`` rises before it samples ``bist_fail``, and must not sample
-``bist_done`` more often than every five cycles. Bit ``i`` of ``bist_fail``
-and of ``BIST_FAIL`` belongs to macro ``i``.
+``bist_done`` is low from reset until the first run ends. It falls about 5
+cycles after an accepted start packet or a rise of ``bist_start``, before the
+drain, and rises when the run ends. It stays high for at least 8 cycles before
+the next run starts. ``bist_fail`` changes only in the cycle in which
+``bist_done`` rises and stays stable while ``bist_done`` is high. The tester
+must wait at least five cycles after ``bist_done`` rises before it samples
+``bist_fail``, and must not sample ``bist_done`` more often than every five
+cycles. Bit ``i`` of ``bist_fail`` and of ``BIST_FAIL`` belongs to macro
+``i``.
+
+``bist_fail``, ``BIST_FAIL``, ``BIST_CYCLES``, ``BIST_CYCLES_2P`` and
+``BIST_CYCLES_1P`` keep the last run's results until the next run ends, so
+reads queued ahead of a start packet still find them, and ``BIST_DONE`` in
+``STATUS`` stays set once a run has ended. ``BIST_CYCLES`` counts from the
+edge at which the controller accepts the start, 3 cycles after a start packet
+is taken or ``bist_start`` is seen high. An idle run reads 2,569 when started
+by a packet and 2,570 when started by the pin.
 
 ======== ============================================ ==================
 Bits     Macros                                       Kind

@@ -92,26 +92,14 @@ A case holds, therefore, for any design whose refresh ends between 300 and
 3,000 cycles after its close is executed and whose reports are offered within
 the report limit.
 
-Choices where the interface document is open
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Other refusals
+^^^^^^^^^^^^^^
 
-The model makes these choices, and the cases rely on them:
-
-* A header-only report (malformed or aborted) has the identity and floored
-  bits at 0, because the scorer delivers them only with the wideband word.
-* The refresh's target bank loses its complete flag when the refresh starts,
-  before dispatch resumes after the copy.
-* The egress queue and its words are kept through a BIST run. Reset empties
-  it.
-* A word presented within 16 cycles of the start of a ``P`` line may be taken
-  before the run or after it, so the model refuses it.
-
-The model refuses these, because the interface document allows two readings: a rejected
-UE start while a UE is open, a column above PRB 272 with no good UE open,
-and a close or BIST run while a malformed UE waits for its UE end. A UE start
-during a refresh that rewrites the newest complete bank (which happens when
-the open UE holds the older bank) is refused as well, since the complete flag
-may fall at any point of the refresh's start.
+A word presented within 16 cycles of the start of a ``P`` line may be taken
+before the run or after it, so the model refuses it. A UE start during a
+refresh that rewrites the newest complete bank (which happens when the open UE
+holds the older bank) is refused as well, since the complete flag may fall at
+any point of the refresh's start.
 
 Case-file format
 ----------------
@@ -246,9 +234,6 @@ subband decisions agree and nearly every difference is a near-tie that costs
 less than 0.5 dB. The remaining differences come from floored pivots at the
 shortest forgetting, which a diagonal load near the noise power removes, and
 from the 24-bit averaged Gram, which saturates at UE SNRs of 25 dB and more.
-The study also states how many selections would change if rank-2 TPMI 6 to
-13 carried the scale 1/2 of TS 38.211 Table 6.3.1.5-5 in place of the
-1/(2 sqrt 2) that the scoring uses.
 
 Tests
 -----

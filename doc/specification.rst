@@ -195,7 +195,8 @@ Refresh and factor banks
 
 The factor banks are used in turn. A refresh writes the bank that the open UE
 does not use or, with no UE open, the bank that does not hold the newest
-complete factors. A bank loses its complete flag when its rewrite begins and
+complete factors. A malformed UE, or one on identity factors, counts as using
+no bank. A bank loses its complete flag when its rewrite begins and
 gets it back, as the newest, when the refresh ends. The whitening latches the
 newest complete bank at each UE start.
 
@@ -221,7 +222,13 @@ A March takes 10 cycles a word, 1,280 for the 128x64 macros and 2,560 for
 the 256x64 macros (``BIST_CYCLES_2P`` and ``BIST_CYCLES_1P``). With nothing to
 drain, a run takes 2,569 cycles from the accepted start to ``done``, the
 single-port March plus 9 cycles for the request, the settling of the clock
-gates and the last compare.
+gates and the last compare. ``BIST_CYCLES`` counts from the edge that accepts
+the start, so an idle run reads 2,569 when started by a packet and 2,570 when
+started by the pin. The controller keeps its request for 4 cycles after
+``done``, so a start held over the run is accepted 8 cycles after the end at
+the earliest and ``bist_done`` keeps its multicycle. The results of a run
+(``fail_result``, the cycle counts and the finished flag behind
+``STATUS.BIST_DONE``) change only when a run ends.
 
 Each wrapper compares every read word with the expected background as it
 leaves the wrapper's read-data register. Because the background is solid, an
@@ -249,25 +256,45 @@ Budgets
 
 The refresh limit counts from the close packet's acceptance at the port to
 its factor bank marked complete. The report limit counts from the acceptance
-of a UE's last column to its last report word taken at egress with
+of a UE's last column or of its UE end, whichever is later, since the report
+is produced at the UE end, to its last report word taken at egress with
 ``out_ready`` high.
 
-======================================== ============ ==============================================
-Step                                     Cycles       Derivation
-======================================== ============ ==============================================
-FIFO ahead of the close (vectors)        1,143        127 words of 9 cycles
-FIFO ahead of the close (short UEs)      see below    7 UEs of 4 PRBs (18 words each)
-Lane drain and copy                      about 90     lane pipeline, then 81 words
-Factorization of 9 subbands              see below    measured by the unit bench
-======================================== ============ ==============================================
+A close can find up to 127 words ahead of it: the 124 words that the FIFO
+admits, the input register and the words in flight. Its refresh waits for
+those words to be dispatched, then for the lanes to drain and copy, then for
+the factorization. With vectors alone the bench reads 2,121 cycles, 1,143 of
+them for the words ahead, so the drain, copy and factorization take about
+980 cycles and leave 1,420 for the words ahead, 11.2 cycles a word.
 
-UE starts below 4 PRBs, the smallest SRS bandwidth, are rejected, so the
-shortest UE in the FIFO takes 18 words. Its columns take 16 * 9 = 144
-dispatch cycles and its factor loads 2 * 18, while scoring needs up to three
-Grams. The scoring unit takes one Gram while the next subband accumulates, so
-the dispatch rate of short UEs is set by the larger of the column time and the
-scoring time. The measured figures are in the README and come from the
-workload and short-UE bench runs.
+A vector takes 9 cycles. A UE start below 4 PRBs, the smallest SRS
+bandwidth, is rejected, so the shortest UE takes 18 words. The whitening
+starts a column every 9 cycles, but the first column of a subband, or of a
+UE, starts no sooner than 36 cycles after the last column before it, because
+the factors of the new subband load in the shadow of that column and its
+Gram must first be handed to the scoring unit. A 4-PRB UE across a subband
+edge therefore takes 14 x 9 + 2 x 36 = 198 cycles, 11 cycles a word, and is
+the worst legal traffic ahead of a close. The scoring unit takes about 60
+cycles a job and such a UE needs three jobs, two subbands and the wideband,
+so it keeps pace. It holds two jobs waiting behind the one it scores, of
+which one subband job, so that a subband's hand-off never waits behind the
+previous UE's end job. A UE start that closes an open UE is one whitening
+command, and a UE start takes 3 cycles before the next command.
+
+================================================ ============ ================================================
+Case                                             Cycles       Derivation
+================================================ ============ ================================================
+Vectors ahead of the close                       1,143        127 words of 9 cycles
+4-PRB UEs across a subband edge ahead of it      1,386        7 UEs of 18 words at 198 cycles
+Drain, copy and factorization                    about 980    measured, vectors alone
+Refresh, worst legal case                        about 2,366  measured 2,364 (bench run ``edgeue``)
+================================================ ============ ================================================
+
+The report limit is worst for a UE whose last column is accepted behind a
+full FIFO of such UEs: about 1,400 cycles for the words ahead and about 200
+for its own scoring and report. The measured figures are in the README and
+come from the bench runs ``workload``, ``shortue``, ``edgeue`` and
+``uestarts``.
 
 Cell budget
 -----------

@@ -392,8 +392,6 @@ class Model:
         port = field(tag, 9, 2)
         ue = self.ue
         if prb > fixed.PRB_LAST:
-            if ue is None or ue.malformed:
-                raise AmbiguousCase(f"column above PRB {fixed.PRB_LAST} at cycle {start} with no good UE open")
             self.count("prb_drop", STATUS_PRB_DROP)
             return 1
         if ue is None:
@@ -449,9 +447,8 @@ class Model:
         if not self.refresh_done(start, "close"):
             self.count("overrun", STATUS_OVERRUN)
             return 1
-        if self.ue is not None and self.ue.malformed:
-            raise AmbiguousCase(f"close executed at cycle {start} while a malformed UE waits for its end")
-        if self.ue is not None and self.ue.bank is not None:
+        # a malformed UE counts as using no bank
+        if self.ue is not None and not self.ue.malformed and self.ue.bank is not None:
             bank = 1 - self.ue.bank
         else:
             bank = 1 - self.bank_newest
@@ -468,7 +465,8 @@ class Model:
         count = field(data, 25, 9)
         if count < fixed.UE_MIN_PRBS or count > fixed.UE_MAX_PRBS or first + count > fixed.PRB_COUNT:
             if self.ue is not None:
-                raise AmbiguousCase(f"rejected UE start at cycle {start} while a UE is open")
+                self.offer_header_only(self.ue, start, malformed=True)
+                self.ue = None
             self.count("reject", STATUS_REJECT)
             return 1
         if self.ue is not None:
@@ -502,9 +500,8 @@ class Model:
             begin = max(begin, self.refresh.executed + REFRESH_NOMINAL)
             self.finish_refresh()
         if self.ue is not None:
-            if self.ue.malformed:
-                raise AmbiguousCase(f"BIST run at cycle {start} while a malformed UE waits for its end")
-            self.offer_header_only(self.ue, start, aborted=True, upper=start + ABORT_LATEST)
+            self.offer_header_only(self.ue, start, malformed=self.ue.malformed, aborted=True,
+                                   upper=start + ABORT_LATEST)
         self.reset_datapath()
         self.bist_done = True
         self.bist_fail = 0
