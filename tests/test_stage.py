@@ -1,4 +1,5 @@
 """scripts/stage.sh: a flow stage runs again only when its inputs or the stage before it changed."""
+import re
 import subprocess
 from pathlib import Path
 
@@ -63,3 +64,36 @@ def test_checkout_path_is_not_part_of_the_key(tmp_path):
                            capture_output=True, text=True, cwd=tmp_path / checkout) for checkout in ("a", "b")]
     assert "ran" in runs[0].stdout
     assert "not run again" in runs[1].stdout
+
+
+ROOT = STAGE.parent.parent
+
+
+def synthesis_inputs(flow_mk):
+    joined = flow_mk.replace("\\\n", " ")
+    match = re.search(r"^TPS_SYNTH_INPUTS = (.*)$", joined, re.MULTILINE)
+    return match.group(1).split()
+
+
+def sourced_constraints(path, found):
+    for name in re.findall(r"^source (constraints/\S+)", (ROOT / path).read_text(), re.MULTILINE):
+        if name not in found:
+            found.add(name)
+            sourced_constraints(name, found)
+    return found
+
+
+def missing_inputs(flow_mk):
+    listed = synthesis_inputs(flow_mk)
+    return sorted(name for name in sourced_constraints("flow/flow.sdc", set())
+                  if not any(name == entry or name.startswith(entry.rstrip("/") + "/") for entry in listed))
+
+
+def test_synthesis_inputs_hold_every_constraint_file_the_flow_reads():
+    assert missing_inputs((ROOT / "flow" / "flow.mk").read_text()) == []
+
+
+def test_missing_constraint_input_is_found():
+    flow_mk = (ROOT / "flow" / "flow.mk").read_text()
+    broken = re.sub(r"constraints/tps_environment\.sdc", "", flow_mk)
+    assert missing_inputs(broken) == ["constraints/tps_environment.sdc"]
