@@ -90,11 +90,13 @@ flow-detail-route:
 # post-route ECO (5_2_route_routed to 5_2_route), in two passes at most. The first swaps threshold flavours on the
 # extracted database, which keeps every wire; the second, with sizing, buffering and an incremental detailed
 # route, runs only if the first leaves a class open (5_2_route_eco_open.txt) and TPS_ECO_ROUTE is 1. Route-6's
-# route step took 1.5 h or more of detailed routing however few nets it touched.
+# route step took 1.5 h or more of detailed routing however few nets it touched. When the route step stops,
+# the swapped database goes on and 5_2_route_eco_stopped.txt lists what it left open: route-11's stopped with
+# signal 11 in the router's design read after a clock leaf move, on a database that the router reads unchanged.
 TPS_ECO_ROUTE ?= 1
 flow-eco:
 	bash scripts/ensure_swap.sh $(TPS_ROUTE_MEMORY_GIB)
-	rm -f $(TPS_RESULTS)/5_2_route_eco_open.txt
+	rm -f $(TPS_RESULTS)/5_2_route_eco_open.txt $(TPS_RESULTS)/5_2_route_eco_stopped.txt
 	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco_extract
 	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco_swaps TPS_ECO_ROUTE=0
 	if [ ! -s $(TPS_RESULTS)/5_2_route_eco_open.txt ]; then \
@@ -107,9 +109,15 @@ flow-eco:
 	  cat $(TPS_RESULTS)/5_2_route_eco_open.txt; \
 	  cp $(TPS_RESULTS)/5_2_route.odb $(TPS_RESULTS)/5_2_route_swapped.odb && \
 	  cp $(TPS_RESULTS)/5_2_route_eco_after.spef $(TPS_RESULTS)/5_2_route_eco_swapped.spef && \
-	  LD_PRELOAD=$(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2) $(ORFS_LATE) NUM_CORES=$(TPS_ROUTE_THREADS) \
+	  if ! LD_PRELOAD=$(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2) $(ORFS_LATE) NUM_CORES=$(TPS_ROUTE_THREADS) \
 	    run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco TPS_ECO_ROUTE=1 \
-	    TPS_ECO_INPUT=5_2_route_swapped.odb TPS_ECO_SPEF=5_2_route_eco_swapped.spef; \
+	    TPS_ECO_INPUT=5_2_route_swapped.odb TPS_ECO_SPEF=5_2_route_eco_swapped.spef; then \
+	    echo "flow-eco: FAIL the route step stopped (5_2_route_eco.log), so the swapped database goes on with"; \
+	    echo "flow-eco: these open for sign-off to judge:"; \
+	    cat $(TPS_RESULTS)/5_2_route_eco_open.txt; \
+	    cp $(TPS_RESULTS)/5_2_route_swapped.odb $(TPS_RESULTS)/5_2_route.odb; \
+	    cp $(TPS_RESULTS)/5_2_route_eco_open.txt $(TPS_RESULTS)/5_2_route_eco_stopped.txt; \
+	  fi; \
 	fi
 
 # slack and the worst paths into each unit after placement repair
