@@ -437,3 +437,21 @@ case is a bench run that fails on release 1.0.
      - Bench run ``edgeue``.
      - passes: refresh 2,364 (one PRB below the edge) and 2,356 (two),
        report 1,607 cycles
+   * - I18
+     - The ECO's route step on route-11's database, run for 7 register
+       clock pins over 60 ps at the slow corner, moved one clock leaf
+       buffer and stopped with signal 11 in the router's design read
+       (``Parser::updateNetRouting``, ``dbBox::getTechVia``). The router
+       read the same database without the ECO's edits in a probe session,
+       and the same route step ran past that point on a second try, where it
+       began to route the whole die again.
+     - medium
+     - The route step is off by default (``TPS_ECO_ROUTE`` in
+       ``flow/flow.mk``): the swapped database goes on and the classes still
+       open are printed for sign-off to judge. When the route step is on and
+       stops, the same happens and ``5_2_route_eco_stopped.txt`` lists them.
+       The specification's clock slew limit is 60 ps at the typical corner,
+       which sign-off and ``scripts/check_clocks.tcl`` judge; the ECO holds
+       it at the slow corner.
+     - Run route-11, its own scripts and its whole sign-off run.
+     - see runs/route-11.rst

@@ -89,11 +89,13 @@ flow-detail-route:
 
 # post-route ECO (5_2_route_routed to 5_2_route), in two passes at most. The first swaps threshold flavours on the
 # extracted database, which keeps every wire; the second, with sizing, buffering and an incremental detailed
-# route, runs only if the first leaves a class open (5_2_route_eco_open.txt) and TPS_ECO_ROUTE is 1. Route-6's
-# route step took 1.5 h or more of detailed routing however few nets it touched. When the route step stops,
-# the swapped database goes on and 5_2_route_eco_stopped.txt lists what it left open: route-11's stopped with
-# signal 11 in the router's design read after a clock leaf move, on a database that the router reads unchanged.
-TPS_ECO_ROUTE ?= 1
+# route, runs only if the first leaves a class open (5_2_route_eco_open.txt) and TPS_ECO_ROUTE is 1.
+# The route step is off by default. It routes the whole die again (1.5 h or more on route-6, however few nets
+# it touched), and on route-11's database it stopped once with signal 11 in the router's design read after a
+# clock leaf move and ran on the second try. With it off, the swapped database goes on and the open classes
+# are printed for sign-off to judge. When it runs and stops, the same happens and 5_2_route_eco_stopped.txt
+# lists them.
+TPS_ECO_ROUTE ?= 0
 flow-eco:
 	bash scripts/ensure_swap.sh $(TPS_ROUTE_MEMORY_GIB)
 	rm -f $(TPS_RESULTS)/5_2_route_eco_open.txt $(TPS_RESULTS)/5_2_route_eco_stopped.txt
