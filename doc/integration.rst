@@ -101,7 +101,7 @@ apart, beside the root of the clock tree. Scan chain ``i`` has its
 ``scan_in`` and ``scan_out`` pins 0.96 um apart at the middle of the i-th
 sixteenth of the south edge. The pin placer spreads the ingress pins over the
 west edge, the egress pins over the east edge and the other test pins over the
-south edge. The layers above are those of the abstract of run route-9 (260
+south edge. The layers above are those of the abstract of run route-11 (260
 pins on M4, 53 on M5, the two supplies on M9).
 
 Clock and reset
@@ -110,8 +110,8 @@ Clock and reset
 ``clk`` is the only clock, at 983.04 MHz (1.017 ns) in functional, capture and
 BIST modes and at up to 100 MHz in scan shift. The block's tree is built to
 80 ps of register skew. Its insertion delay is given by the clock tree path
-arcs of each Liberty view (369 ps to 446 ps on the rising edge at the slow
-corner in run route-9), and the chip tree must balance the block's ``clk`` pin with that
+arcs of each Liberty view (359 ps to 427 ps on the rising edge at the slow
+corner in run route-11), and the chip tree must balance the block's ``clk`` pin with that
 insertion.
 
 ``rst_n`` is synchronous and active low. It must be held low for at least 8
@@ -185,12 +185,11 @@ datapath is as after reset, while configuration, counters and status are
 kept.
 
 Each macro's March takes 10 cycles a word. The results below come from the
-bench's ``bist`` run on the RTL (frozen RTL of commit 8c9aeda) and on the
-final netlists of runs route-6 and route-9 (sign-off's gate-level run,
-``bist`` test with all-ones data; on route-9 in the whole sign-off run and
-the release run that gave SIGNOFF PASS, gatesim 18 of 18 items in each), which
-all read every fail bit clear, with a whole run of
-4,503 cycles including the drain on the RTL. The gate-level run prints each
+bench's ``bist`` run on the RTL of commit b0ff65c and on the final netlist
+of run route-11 (sign-off's gate-level run, ``bist`` test from three random
+starts and all ones, in the whole sign-off run that gave SIGNOFF PASS,
+gatesim 24 of 24 items), which all read every fail bit clear, with a whole
+run of 4,503 cycles including the drain on the RTL. The gate-level run prints each
 macro's cycles and result (``bist macro N cycles C result pass``).
 
 =========================== ====================== ======== ======== ======== =========
@@ -209,7 +208,7 @@ Keep-outs
 The LEF obstructs M1 to M9 over the whole outline, so the chip must route no
 signal over the block. The frozen core is 298.944 um by 187.920 um with a
 2.16 um margin on every side, so the die is 303.264 um by 192.240 um, the
-outline of the abstract of runs route-6 and route-9. Inside the block, macros have a 1 um halo that is kept free of rows and of the
+outline of the abstract of runs route-6, route-9 and route-11. Inside the block, macros have a 1 um halo that is kept free of rows and of the
 core grid, facing macros are 12.096 um apart for their pin channel, and gaps
 between back-to-back macros narrower than that carry a placement blockage. No
 chip-level halo is needed beyond the outline, because every pin is on the
@@ -228,17 +227,12 @@ the specification's, not measured.
 Open items
 ----------
 
-Release 1.0 is signed off: the whole sign-off run and the release run on the
-final database of run route-9 give SIGNOFF PASS, and ``signoff/pending`` is
-empty. What stays open is outside sign-off's bars:
+Release 1.1 is signed off: the whole sign-off run on the final database of
+run route-11 gives SIGNOFF PASS, and ``signoff/pending`` is empty. What stays
+open is outside sign-off's bars:
 
-- The placed worst setup slack is -60.9 ps before the flow's placement repair,
-  10 ps short of the README's placement bar of -51 ps (+0.007 ps after the
-  repair).
-  It does not reach the hand-off views.
+- The worst register clock slew is 59.6 ps at the typical corner against the
+  specification's 60 ps. The ECO's route step, which would move the leaf
+  buffer behind it, is off by default (row I18 of ``doc/design_review.rst``).
 - The figures listed under Estimates above rest on typical-only SRAM timing
   and on the specification's macro powers.
-- Route-9's final stages were run by hand after the ECO fix of I14 in
-  ``doc/design_review.rst``. Run route-10 repeated ``make signoff`` from an
-  empty build folder with no hand step and rebuilt the same final database
-  byte for byte (``runs/route-10.rst``).

@@ -46,3 +46,74 @@ The placed miss fell from -60.9 to -26.4 ps with the new synthesis, inside the
 README's placement bar of -51 ps. Nothing in the flow changed for it. The six
 failing placed endpoints end at the report formatter's ``queue_write``
 registers; their start points were not traced.
+
+ECO and final stages
+--------------------
+
+The threshold-swap pass found 23 cells on paths short of its 5 ps setup margin
+and left one class open::
+
+    tps eco: open after this pass: register clock pins over 60 ps 7
+    flow-eco: open after the threshold swaps, so the route step runs:
+
+The route step (commit b0ff65c) moved the leaf buffer behind those pins,
+``clkbuf_leaf_107_free_clk`` (16 sinks), 5.8 um to the centre of its sinks,
+removed the wires of 22 nets and stopped in the router's design read::
+
+    Signal 11 received
+     2# odb::dbBlock::getTech()
+     3# odb::_dbBox::getTechVia() const
+     4# drt::io::Parser::updateNetRouting(drt::frNet*, odb::dbNet*)
+
+A probe session that loaded the swapped database and ran ``detailed_route``
+on it read every net without a fault, so the ECO's edits trigger the stop.
+Commit 91a7ac6 let ``flow-eco`` go on with the swapped database when the
+route step stops. In its run the same route step read the design without a
+fault and began to route the whole die again (``Completing 10%`` after 1 min
+35 s, where route-6's route step took 1.5 h or more). That run was stopped,
+and commit 8a14cb7 turned the route step off by default (review row I18).
+``make signoff`` at 8a14cb7 resumed the build folder at the ECO, since only
+the ECO's command line had changed::
+
+    flow-eco: open after the threshold swaps, route step off (TPS_ECO_ROUTE=0):
+    register clock pins over 60 ps 7
+
+The final report reads setup +10.93 ps, TNS 0, and no setup, hold, slew,
+capacitance or fanout violation. GDS was written at 01:30.
+
+Sign-off and own scripts
+------------------------
+
+The whole run (``signoff run signoff/tps.toml --record``, 53 min) ends::
+
+    SIGNOFF PASS tps: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+=============================== =========================== ===========================
+figure                          route-11                    route-9 (release 1.0)
+=============================== =========================== ===========================
+setup, SS (func)                +10.93 ps                   +2.927 ps
+hold, SS / TT / FF              +24.8 / +16.9 / +8.5 ps     +1.496 / +2.903 / +2.731 ps
+clock skew, SS                  55.3 ps                     62.3 ps
+register clock slew, TT         59.6 ps (limit 60)          34.6 ps
+port registers, SS              17.1 ps                     36.9 ps
+IR drop                         2.27%                       2.27%
+placed cells (sign-off)         187,549                     189,731
+bench refresh, worst            2,364 (edgeue)              2,346 (shortue)
+bench report latency, worst     1,607 (edgeue)              1,616 (shortue)
+coverage, lines / branches      99.6% / 99.7%               99.9% / 99.9%
+mutants                         29 of 30, 19 of 20          30 of 30, 20 of 20
+idle power                      13.2% of full load          12.7%
+=============================== =========================== ===========================
+
+The clock slew of 59.6 ps at TT is on ``u_ingress.input_data[18]``, a port
+register; the ECO's slow-corner class pointed at the same leaf. It passes, with
+0.4 ps to spare.
+
+Beside the whole run, ``make signoff`` ran the views and their read-back
+(PASS; narrowest budget margin fast output hold, 78.0 ps), check_clocks (PASS,
+slow skew 55.3 ps, port registers within 17.1 ps), check_layout (PASS, 54.7%
+start and 57.6% final utilization, SLVT 6.6% of cells), scan_shift (PASS, 16
+chains of 1,585 or 1,586 flops) and check_idle_power (PASS, 13.2%), and
+exited 0. Lock is not applicable in the clone, which has no locked limits
+beside it; ``signoff lock`` in the working copy passes. Not run here: the
+release run (``--release``).
