@@ -66,7 +66,8 @@
       "+test=heldclose",
       "+test=bistorder",
       "+test=edgeue",
-      "+test=uestarts"
+      "+test=uestarts",
+      "+test=bistedge"
     ]
   },
   "spec": "doc/specification.rst",

@@ -32,7 +32,8 @@ module tps_bist #(
     SETTLE,
     MARCH,
     FINISH,
-    REST
+    REST,
+    RELEASE
   } state_t;
 
   // the first operation waits two cycles after active rises, because the
@@ -46,7 +47,10 @@ module tps_bist #(
   localparam logic [2:0] FINISH_LAST = 3'd3;
 
   // request stays high for four cycles after done rises, so that a start
-  // held over the run is accepted no sooner than eight cycles after the end
+  // held over the run is accepted no sooner than eight cycles after the end.
+  // request then falls, and the controller becomes idle one edge later, on
+  // the edge at which the ingress sees request low and leaves its hold, so
+  // that the controller and the ingress take a start in the same cycles.
   localparam logic [2:0] REST_LAST = 3'd3;
 
   state_t      state;
@@ -103,9 +107,12 @@ module tps_bist #(
         end
         REST: begin
           if (rest_end) begin
-            state <= IDLE;
+            state <= RELEASE;
             request <= 1'b0;
           end
+        end
+        RELEASE: begin
+          state <= IDLE;
         end
         default: begin
           state <= IDLE;
@@ -248,7 +255,7 @@ module tps_bist #(
       run_count <= 16'd0;
     end else if (accept) begin
       run_count <= 16'd1;
-    end else if (state != IDLE && state != REST) begin
+    end else if (state != IDLE && state != REST && state != RELEASE) begin
       run_count <= run_count + 16'd1;
     end
   end

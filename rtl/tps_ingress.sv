@@ -173,6 +173,9 @@ module tps_ingress #(
         end
       end
       HOLD: begin
+        // the BIST controller becomes idle on the edge at which this unit
+        // leaves its hold, one edge after request falls, so the two take a
+        // start (bist_begin) in the same cycles
         if (request_seen && !bist_request) begin
           mode_next = INIT;
         end

@@ -20,6 +20,11 @@ module tps_tb;
   localparam int HELD_START_GAP = 8000;
   localparam int BIST_ORDER_GAP = 4000;
   localparam int BIST_ORDER_RUNS = 6;
+  localparam int BIST_EDGE_FIRST = -8;
+  localparam int BIST_EDGE_LAST = 16;
+  localparam int BIST_EDGE_PULSE = 4;
+  localparam int BIST_EDGE_SETTLE = 64;
+  localparam int BIST_EDGE_MEASURE = 1 << 20;
   localparam int BIST_RUN_MINIMUM = 2569;
   localparam logic [31:0] MARCH_CYCLES_2P = 32'd1280;
   localparam logic [31:0] MARCH_CYCLES_1P = 32'd2560;
@@ -186,6 +191,12 @@ module tps_tb;
   int           held_readbacks = 0;
   logic         previous_done = 1'b0;
   logic         idle_window = 1'b0;
+  int unsigned  accept_cycle = 0;
+  int unsigned  done_rise_cycle = 0;
+  int unsigned  done_fall_cycle = 0;
+  int           edge_length = 0;
+  int           edge_trials = 0;
+  int           edge_runs = 0;
 
   task automatic bench_error(input string text);
     errors = errors + 1;
@@ -496,6 +507,88 @@ module tps_tb;
     add_expected(readback(8'h04, 32'h20), 1'b0, '0, '0);
   endtask
 
+  // a rise of bist_start at each edge from 8 before to 16 after the edge at
+  // which bist_done rises, behind a run started by a packet on an idle block
+  task automatic build_bist_edge();
+    add_command("W", control_word(3'd3), 0, "");
+    add_command("E", '0, BIST_EDGE_MEASURE, "");
+    for (int offset = BIST_EDGE_FIRST; offset <= BIST_EDGE_LAST; offset++) begin
+      add_command("W", control_word(3'd3), 0, "");
+      add_command("E", '0, offset, "");
+    end
+  endtask
+
+  // One trial: bist_start rises so that the block's first edge to see it high
+  // is the edge at which bist_done rises plus the offset, and stays high for 4
+  // edges. A rise first seen at that edge, at the next one or before belongs
+  // to the run that ends and is ignored: bist_done stays high. A rise first
+  // seen later starts one whole run, and bist_done rises again at its end.
+  // The port monitor reads the same: it samples bist_start's rise at offset 1
+  // with the rise of bist_done, while the run is still pending.
+  task automatic bist_edge_trial(input int offset);
+    int unsigned start;
+    int unsigned target;
+    int waited;
+    logic taken;
+    start = accept_cycle;
+    if (offset == BIST_EDGE_MEASURE) begin
+      waited = 0;
+      while (done_rise_cycle <= start) begin
+        next_cycle();
+        waited = waited + 1;
+        if (waited >= BIST_LIMIT) begin
+          stop_run("bistedge: the run of the first start packet did not end");
+        end
+      end
+      edge_length = done_rise_cycle - start;
+      $display("bistedge: a start packet on an idle block gives bist_done %0d cycles after it is taken", edge_length);
+      return;
+    end
+    target = start + edge_length - 1 + offset;
+    if (cycle >= target) begin
+      stop_run($sformatf("bistedge: offset %0d is due at cycle %0d, already passed", offset, target));
+    end
+    while (cycle < target) begin
+      next_cycle();
+    end
+    bist_start = 1'b1;
+    repeat (BIST_EDGE_PULSE) next_cycle();
+    bist_start = 1'b0;
+    waited = 0;
+    while (done_rise_cycle <= start) begin
+      next_cycle();
+      waited = waited + 1;
+      if (waited >= BIST_LIMIT) begin
+        stop_run($sformatf("bistedge: offset %0d: the packet's run did not end", offset));
+      end
+    end
+    if (done_rise_cycle != start + edge_length) begin
+      bench_error($sformatf("bistedge: offset %0d: bist_done rose %0d cycles after the packet, not %0d, so the offset was not met",
+                            offset, done_rise_cycle - start, edge_length));
+    end
+    repeat (BIST_EDGE_SETTLE) next_cycle();
+    taken = (done_fall_cycle > done_rise_cycle);
+    edge_trials = edge_trials + 1;
+    if (taken) begin
+      waited = 0;
+      while (done_rise_cycle <= done_fall_cycle) begin
+        next_cycle();
+        waited = waited + 1;
+        if (waited >= BIST_LIMIT) begin
+          stop_run($sformatf("bistedge: offset %0d: bist_done fell %0d cycles after it rose and did not rise within %0d cycles",
+                             offset, done_fall_cycle - (start + edge_length), BIST_LIMIT));
+        end
+      end
+      edge_runs = edge_runs + 1;
+    end
+    $display("bistedge: offset %0d: %s", offset, taken ? "one whole run" : "ignored");
+    if (taken && offset <= 1) begin
+      bench_error($sformatf("bistedge: a rise of bist_start first seen %0d edges after bist_done rose started a run", offset));
+    end else if (!taken && offset > 1) begin
+      bench_error($sformatf("bistedge: a rise of bist_start first seen %0d edges after bist_done rose was ignored", offset));
+    end
+  endtask
+
   // longest run of neighbor vectors sent back to back
   task automatic find_burst();
     int first;
@@ -600,6 +693,7 @@ module tps_tb;
       end
     end
     note_acceptance(index, word, cycle, waited);
+    accept_cycle = cycle;
     words_sent = words_sent + 1;
     if (after_reset) begin
       $display("first word after the reset at cycle %0d accepted %0d cycles after rst_n rose",
@@ -641,6 +735,9 @@ module tps_tb;
         end
         "G": begin
           repeat (count) next_cycle();
+        end
+        "E": begin
+          bist_edge_trial(count);
         end
         "P": begin
           bist_start = 1'b1;
@@ -794,6 +891,11 @@ module tps_tb;
   endtask
 
   always @(negedge clk) begin
+    if (bist_done === 1'b1 && previous_done === 1'b0) begin
+      done_rise_cycle = cycle;
+    end else if (bist_done === 1'b0 && previous_done === 1'b1) begin
+      done_fall_cycle = cycle;
+    end
     if (held_waiting && bist_done === 1'b1 && previous_done !== 1'b1) begin
       held_wait = cycle - held_close_cycle;
       held_waiting = 1'b0;
@@ -950,6 +1052,16 @@ module tps_tb;
     if (test_name == "heldclose" && held_readbacks == 0) begin
       bench_error("no REFRESH_CYCLES readback after a held close");
     end
+    if (test_name == "bistedge") begin
+      if (edge_trials != BIST_EDGE_LAST - BIST_EDGE_FIRST + 1 || edge_runs != BIST_EDGE_LAST - 1) begin
+        bench_error($sformatf("bistedge: %0d trials, %0d of them with a run; %0d and %0d expected", edge_trials, edge_runs,
+                              BIST_EDGE_LAST - BIST_EDGE_FIRST + 1, BIST_EDGE_LAST - 1));
+      end
+      if (bist_runs != 1 + BIST_EDGE_LAST - BIST_EDGE_FIRST + BIST_EDGE_LAST) begin
+        bench_error($sformatf("bistedge: %0d BIST runs at the ports, %0d expected", bist_runs,
+                              1 + BIST_EDGE_LAST - BIST_EDGE_FIRST + BIST_EDGE_LAST));
+      end
+    end
     if (test_name == "bistorder" && bist_runs != BIST_ORDER_RUNS) begin
       bench_error($sformatf("%0d BIST runs, %0d expected from four starts and two start packets held",
                             bist_runs, BIST_ORDER_RUNS));
@@ -988,6 +1100,8 @@ module tps_tb;
       build_held_close();
     end else if (test_name == "bistorder") begin
       build_bist_order();
+    end else if (test_name == "bistedge") begin
+      build_bist_edge();
     end else begin
       read_stimulus({case_folder, "/", test_name, ".in"});
       read_expected({case_folder, "/", test_name, ".out"});
@@ -1004,7 +1118,11 @@ module tps_tb;
 
     budget = 200000;
     foreach (command_letter[index]) begin
-      budget = budget + command_count[index] + ((command_letter[index] == "W") ? 40 : 0);
+      if (command_letter[index] == "E") begin
+        budget = budget + 2 * BIST_LIMIT;
+      end else begin
+        budget = budget + command_count[index] + ((command_letter[index] == "W") ? 40 : 0);
+      end
     end
     watchdog_limit = 3 * budget;
     $display("run %s: %0d commands, %0d expected egress words, period %0d ps, watchdog %0d cycles",
