@@ -22,8 +22,9 @@ TPS_DONT_USE_LATE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 # the master of the output port buffers that the tree's post-step and the ECO add (flow/port_buffers.tcl)
 TPS_PORT_BUFFER = BUFx2_ASAP7_75t_L
 # A register leaf buffer of the tree with a sink further than this moves to the centre of its sinks
-# (cts_post.tcl); the tree clusters sinks within 30 um.
-TPS_CLOCK_LEAF_REACH_UM = 35
+# (cts_post.tcl); the tree clusters sinks within 30 um. On route-11 the 7 register clock pins over 60 ps at the
+# slow corner hung on one leaf of 16 sinks that reached 29.1 um, which the former reach of 35 um left in place.
+TPS_CLOCK_LEAF_REACH_UM = 25
 ORFS_LATE = $(ORFS) DONT_USE_CELLS='$(TPS_DONT_USE_LATE)' TPS_PORT_BUFFER=$(TPS_PORT_BUFFER) \
   TPS_CLOCK_LEAF_REACH_UM=$(TPS_CLOCK_LEAF_REACH_UM)
 
