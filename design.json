@@ -66,8 +66,7 @@
       "+test=heldclose",
       "+test=bistorder",
       "+test=edgeue",
-      "+test=uestarts",
-      "+test=bistedge"
+      "+test=uestarts"
     ]
   },
   "spec": "doc/specification.rst",

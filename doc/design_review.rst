@@ -379,9 +379,10 @@ Found in implementation
 After release 1.0
 -----------------
 
-These rows come from legal traffic that release 1.0 handled against the
+These rows come from legal traffic that a release handled against the
 interface document or missed the specification's limits with. Each failing
-case is a bench run that fails on release 1.0.
+case is a bench run that fails on that release: rows I15 to I17 on release
+1.0, row I19 on release 1.1. Row I18 is a flow fault.
 
 .. list-table::
    :header-rows: 1
@@ -455,3 +456,18 @@ case is a bench run that fails on release 1.0.
        it at the slow corner.
      - Run route-11, its own scripts and its whole sign-off run.
      - see runs/route-11.rst
+   * - I19
+     - A rise of ``bist_start`` that the block first samples one edge after
+       ``bist_done`` rises was accepted by the BIST controller, which had
+       just become idle, and ignored by the ingress, which was still in its
+       hold for one more cycle. The request then waited for a drain that
+       only a later start could give, and ``bist_done`` stayed low.
+     - high
+     - The controller becomes idle one edge after its request falls, on the
+       edge at which the ingress leaves its hold, so both take or both
+       ignore every start. Such a rise is now ignored as part of the run
+       that ends; one first sampled an edge later starts a run.
+     - Bench run ``bistorder``, its edge trials (a pin rise at each edge
+       from 8 before to 16 after the rise of ``bist_done``), and the port
+       monitor.
+     - passes

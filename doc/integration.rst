@@ -167,7 +167,10 @@ Every macro has an at-speed March C- test from the block's own controller. A
 run is started by a rising edge of ``bist_start`` or by a BIST start packet on
 the ingress (control opcode 3). ``bist_start`` must stay high for at least 2
 cycles of ``clk`` and low for at least 2 before its next rise. A start is honoured only while no run is
-requested or running and no reset is being applied. Once started, the block
+requested or running and no reset is being applied: a rise of ``bist_start`` that the block first samples
+at the edge at which ``bist_done`` rises, at the next edge or earlier in the run is ignored, and one first
+sampled later starts a run. A tester that waits for ``bist_done`` before its next rise, sampling
+``bist_done`` no more often than every five cycles, therefore always starts a run. Once started, the block
 stops accepting words and begins the run when its datapath has drained and
 every finished UE's report has reached the egress queue. It does not wait for
 ``out_ready``. A UE still open at that point is closed with an aborted report.

@@ -265,6 +265,11 @@ register and executed after the run. After a rise of ``bist_start``,
 ``in_ready`` falls 4 cycles later, or 5 when the synchronizer's first stage
 misses the edge, and the word accepted in the cycle before the fall is held in
 the same way. A held start packet starts a run of its own once the run ends.
+A rise of ``bist_start`` during a run belongs to that run and is ignored, up
+to and including one that the block first samples at the edge after the one
+at which ``bist_done`` rises. One first sampled at any later edge starts a
+run, in which ``in_ready`` stays low and at whose end ``bist_done`` rises
+again.
 
 The run begins once the ingress FIFO is empty, the lanes are idle, no refresh
 is running, whitening and scoring are empty, and every finished UE's report

@@ -226,7 +226,10 @@ gates and the last compare. ``BIST_CYCLES`` counts from the edge that accepts
 the start, so an idle run reads 2,569 when started by a packet and 2,570 when
 started by the pin. The controller keeps its request for 4 cycles after
 ``done``, so a start held over the run is accepted 8 cycles after the end at
-the earliest and ``bist_done`` keeps its multicycle. The results of a run
+the earliest and ``bist_done`` keeps its multicycle. It becomes idle one edge
+after its request falls, on the edge at which the ingress sees the request
+low and leaves its hold, so the controller and the ingress take or ignore
+every start together. The results of a run
 (``fail_result``, the cycle counts and the finished flag behind
 ``STATUS.BIST_DONE``) change only when a run ends.
 

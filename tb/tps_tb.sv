@@ -25,6 +25,9 @@ module tps_tb;
   localparam int BIST_EDGE_PULSE = 4;
   localparam int BIST_EDGE_SETTLE = 64;
   localparam int BIST_EDGE_MEASURE = 1 << 20;
+  // the first packet's run, a packet's run each trial, and a pin run from
+  // each offset after the first two past the rise of bist_done
+  localparam int BIST_EDGE_RUNS = 1 + (BIST_EDGE_LAST - BIST_EDGE_FIRST + 1) + (BIST_EDGE_LAST - 1);
   localparam int BIST_RUN_MINIMUM = 2569;
   localparam logic [31:0] MARCH_CYCLES_2P = 32'd1280;
   localparam logic [31:0] MARCH_CYCLES_1P = 32'd2560;
@@ -505,6 +508,8 @@ module tps_tb;
     add_command("G", '0, HELD_START_GAP, "");
     add_command("W", read_word(8'h04), 0, "");
     add_expected(readback(8'h04, 32'h20), 1'b0, '0, '0);
+    add_command("G", '0, HELD_START_GAP, "");
+    build_bist_edge();
   endtask
 
   // a rise of bist_start at each edge from 8 before to 16 after the edge at
@@ -537,16 +542,16 @@ module tps_tb;
         next_cycle();
         waited = waited + 1;
         if (waited >= BIST_LIMIT) begin
-          stop_run("bistedge: the run of the first start packet did not end");
+          stop_run("edge trial: the run of the first start packet did not end");
         end
       end
       edge_length = done_rise_cycle - start;
-      $display("bistedge: a start packet on an idle block gives bist_done %0d cycles after it is taken", edge_length);
+      $display("edge trial: a start packet on an idle block gives bist_done %0d cycles after it is taken", edge_length);
       return;
     end
     target = start + edge_length - 1 + offset;
     if (cycle >= target) begin
-      stop_run($sformatf("bistedge: offset %0d is due at cycle %0d, already passed", offset, target));
+      stop_run($sformatf("edge trial: offset %0d is due at cycle %0d, already passed", offset, target));
     end
     while (cycle < target) begin
       next_cycle();
@@ -559,11 +564,11 @@ module tps_tb;
       next_cycle();
       waited = waited + 1;
       if (waited >= BIST_LIMIT) begin
-        stop_run($sformatf("bistedge: offset %0d: the packet's run did not end", offset));
+        stop_run($sformatf("edge trial: offset %0d: the packet's run did not end", offset));
       end
     end
     if (done_rise_cycle != start + edge_length) begin
-      bench_error($sformatf("bistedge: offset %0d: bist_done rose %0d cycles after the packet, not %0d, so the offset was not met",
+      bench_error($sformatf("edge trial: offset %0d: bist_done rose %0d cycles after the packet, not %0d, so the offset was not met",
                             offset, done_rise_cycle - start, edge_length));
     end
     repeat (BIST_EDGE_SETTLE) next_cycle();
@@ -575,17 +580,17 @@ module tps_tb;
         next_cycle();
         waited = waited + 1;
         if (waited >= BIST_LIMIT) begin
-          stop_run($sformatf("bistedge: offset %0d: bist_done fell %0d cycles after it rose and did not rise within %0d cycles",
+          stop_run($sformatf("edge trial: offset %0d: bist_done fell %0d cycles after it rose and did not rise within %0d cycles",
                              offset, done_fall_cycle - (start + edge_length), BIST_LIMIT));
         end
       end
       edge_runs = edge_runs + 1;
     end
-    $display("bistedge: offset %0d: %s", offset, taken ? "one whole run" : "ignored");
+    $display("edge trial: offset %0d: %s", offset, taken ? "one whole run" : "ignored");
     if (taken && offset <= 1) begin
-      bench_error($sformatf("bistedge: a rise of bist_start first seen %0d edges after bist_done rose started a run", offset));
+      bench_error($sformatf("edge trial: a rise of bist_start first seen %0d edges after bist_done rose started a run", offset));
     end else if (!taken && offset > 1) begin
-      bench_error($sformatf("bistedge: a rise of bist_start first seen %0d edges after bist_done rose was ignored", offset));
+      bench_error($sformatf("edge trial: a rise of bist_start first seen %0d edges after bist_done rose was ignored", offset));
     end
   endtask
 
@@ -1052,19 +1057,15 @@ module tps_tb;
     if (test_name == "heldclose" && held_readbacks == 0) begin
       bench_error("no REFRESH_CYCLES readback after a held close");
     end
-    if (test_name == "bistedge") begin
+    if (test_name == "bistorder") begin
       if (edge_trials != BIST_EDGE_LAST - BIST_EDGE_FIRST + 1 || edge_runs != BIST_EDGE_LAST - 1) begin
-        bench_error($sformatf("bistedge: %0d trials, %0d of them with a run; %0d and %0d expected", edge_trials, edge_runs,
+        bench_error($sformatf("edge trial: %0d trials, %0d of them with a run; %0d and %0d expected", edge_trials, edge_runs,
                               BIST_EDGE_LAST - BIST_EDGE_FIRST + 1, BIST_EDGE_LAST - 1));
       end
-      if (bist_runs != 1 + BIST_EDGE_LAST - BIST_EDGE_FIRST + BIST_EDGE_LAST) begin
-        bench_error($sformatf("bistedge: %0d BIST runs at the ports, %0d expected", bist_runs,
-                              1 + BIST_EDGE_LAST - BIST_EDGE_FIRST + BIST_EDGE_LAST));
+      if (bist_runs != BIST_ORDER_RUNS + BIST_EDGE_RUNS) begin
+        bench_error($sformatf("%0d BIST runs, %0d expected: %0d from four starts and two start packets held, then %0d of the edge trials",
+                              bist_runs, BIST_ORDER_RUNS + BIST_EDGE_RUNS, BIST_ORDER_RUNS, BIST_EDGE_RUNS));
       end
-    end
-    if (test_name == "bistorder" && bist_runs != BIST_ORDER_RUNS) begin
-      bench_error($sformatf("%0d BIST runs, %0d expected from four starts and two start packets held",
-                            bist_runs, BIST_ORDER_RUNS));
     end
 
     $display("run %s: %0d words sent, %0d egress words compared, %0d discarded, %0d mismatches, %0d protocol errors",
@@ -1100,8 +1101,6 @@ module tps_tb;
       build_held_close();
     end else if (test_name == "bistorder") begin
       build_bist_order();
-    end else if (test_name == "bistedge") begin
-      build_bist_edge();
     end else begin
       read_stimulus({case_folder, "/", test_name, ".in"});
       read_expected({case_folder, "/", test_name, ".out"});
