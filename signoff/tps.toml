@@ -79,7 +79,7 @@ output_ns = [0.0, 4.0]
 [[coverage.exclude]]
 module = "tps_bist"
 text = ["default: begin"]
-reason = "the state register only ever holds its five named codes, so the default arm cannot be entered"
+reason = "the state register only ever holds its seven named codes (IDLE to RELEASE), so the default arm, for the eighth code, cannot be entered"
 
 [[coverage.exclude]]
 module = "tps_factor_exponent"
