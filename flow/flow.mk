@@ -90,13 +90,14 @@ flow-detail-route:
 
 # post-route ECO (5_2_route_routed to 5_2_route), in two passes at most. The first swaps threshold flavours on the
 # extracted database, which keeps every wire; the second, with sizing, buffering and an incremental detailed
-# route, runs only if the first leaves a class open (5_2_route_eco_open.txt) and TPS_ECO_ROUTE is 1.
-# The route step is off by default. It routes the whole die again (1.5 h or more on route-6, however few nets
-# it touched), and on route-11's database it stopped once with signal 11 in the router's design read after a
-# clock leaf move and ran on the second try. With it off, the swapped database goes on and the open classes
-# are printed for sign-off to judge. When it runs and stops, the same happens and 5_2_route_eco_stopped.txt
-# lists them.
-TPS_ECO_ROUTE ?= 0
+# route, runs only if the first leaves a class open (5_2_route_eco_open.txt) and TPS_ECO_ROUTE allows it:
+# 1 runs it for any open class, 0 never, and auto (the default) for any class but register clock pins over
+# TPS_ECO_CLOCK_SLEW_PS at the slow corner alone, which sign-off judges at the typical corner. The route step
+# routes the whole die again (1.5 h or more on route-6, however few nets it touched), and on route-11's
+# database it stopped once with signal 11 in the router's design read after a clock leaf move and ran on the
+# second try. When it does not run, the swapped database goes on and the open classes are printed for
+# sign-off to judge. When it runs and stops, the same happens and 5_2_route_eco_stopped.txt lists them.
+TPS_ECO_ROUTE ?= auto
 flow-eco:
 	bash scripts/ensure_swap.sh $(TPS_ROUTE_MEMORY_GIB)
 	rm -f $(TPS_RESULTS)/5_2_route_eco_open.txt $(TPS_RESULTS)/5_2_route_eco_stopped.txt
@@ -104,8 +105,11 @@ flow-eco:
 	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco_swaps TPS_ECO_ROUTE=0
 	if [ ! -s $(TPS_RESULTS)/5_2_route_eco_open.txt ]; then \
 	  echo "flow-eco: nothing open after the threshold swaps, so no route step"; \
-	elif [ "$(TPS_ECO_ROUTE)" != 1 ]; then \
+	elif [ "$(TPS_ECO_ROUTE)" != 1 ] && [ "$(TPS_ECO_ROUTE)" != auto ]; then \
 	  echo "flow-eco: open after the threshold swaps, route step off (TPS_ECO_ROUTE=$(TPS_ECO_ROUTE)):"; \
+	  cat $(TPS_RESULTS)/5_2_route_eco_open.txt; \
+	elif [ "$(TPS_ECO_ROUTE)" = auto ] && ! grep -qv '^register clock pins over ' $(TPS_RESULTS)/5_2_route_eco_open.txt; then \
+	  echo "flow-eco: only register clock pins open after the threshold swaps, route step off (TPS_ECO_ROUTE=auto):"; \
 	  cat $(TPS_RESULTS)/5_2_route_eco_open.txt; \
 	else \
 	  echo "flow-eco: open after the threshold swaps, so the route step runs:"; \
