@@ -447,15 +447,16 @@ case is a bench run that fails on that release: rows I15 to I17 on release
        and the same route step ran past that point on a second try, where it
        began to route the whole die again.
      - medium
-     - The route step is off by default (``TPS_ECO_ROUTE`` in
-       ``flow/flow.mk``): the swapped database goes on and the classes still
-       open are printed for sign-off to judge. When the route step is on and
-       stops, the same happens and ``5_2_route_eco_stopped.txt`` lists them.
-       The specification's clock slew limit is 60 ps at the typical corner,
-       which sign-off and ``scripts/check_clocks.tcl`` judge; the ECO holds
-       it at the slow corner.
-     - Run route-11, its own scripts and its whole sign-off run.
-     - see runs/route-11.rst
+     - The route step does not run when the only class left open is
+       register clock pins over 60 ps at the slow corner
+       (``TPS_ECO_ROUTE=auto`` in ``flow/flow.mk``), since the
+       specification's clock slew limit is 60 ps at the typical corner,
+       which sign-off and ``scripts/check_clocks.tcl`` judge. Any other open
+       class, which sign-off judges at every corner, runs it. When it stops,
+       the swapped database goes on, and ``5_2_route_eco_stopped.txt`` lists
+       the classes still open for sign-off to judge.
+     - Runs route-11 and route-12, their own scripts and whole sign-off runs.
+     - see runs/route-11.rst and runs/route-12.rst
    * - I19
      - A rise of ``bist_start`` that the block first samples one edge after
        ``bist_done`` rises was accepted by the BIST controller, which had

@@ -97,6 +97,9 @@ flow-detail-route:
 # database it stopped once with signal 11 in the router's design read after a clock leaf move and ran on the
 # second try. When it does not run, the swapped database goes on and the open classes are printed for
 # sign-off to judge. When it runs and stops, the same happens and 5_2_route_eco_stopped.txt lists them.
+# The route step runs with the system's allocator: with jemalloc preloaded, as detailed routing has it, it stopped
+# with signal 11 in jemalloc's free on route-12's swapped database twice in the same place, right after the
+# resizer's threshold swap, and without it ran on.
 TPS_ECO_ROUTE ?= auto
 flow-eco:
 	bash scripts/ensure_swap.sh $(TPS_ROUTE_MEMORY_GIB)
@@ -116,7 +119,7 @@ flow-eco:
 	  cat $(TPS_RESULTS)/5_2_route_eco_open.txt; \
 	  cp $(TPS_RESULTS)/5_2_route.odb $(TPS_RESULTS)/5_2_route_swapped.odb && \
 	  cp $(TPS_RESULTS)/5_2_route_eco_after.spef $(TPS_RESULTS)/5_2_route_eco_swapped.spef && \
-	  if ! LD_PRELOAD=$(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2) $(ORFS_LATE) NUM_CORES=$(TPS_ROUTE_THREADS) \
+	  if ! $(ORFS_LATE) NUM_CORES=$(TPS_ROUTE_THREADS) \
 	    run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco TPS_ECO_ROUTE=1 \
 	    TPS_ECO_INPUT=5_2_route_swapped.odb TPS_ECO_SPEF=5_2_route_eco_swapped.spef; then \
 	    echo "flow-eco: FAIL the route step stopped (5_2_route_eco.log), so the swapped database goes on with"; \

@@ -8,29 +8,22 @@ factors, reduced to 4x4 Gram matrices averaged over the PRBs received, and
 scored against every rank-1 and rank-2 TPMI. The best TPMI per subband and
 wideband goes to the uplink scheduler. The block is flat in ASAP7 at
 983.04 MHz with 4 accumulation lanes and 15 SRAM macros, memory BIST and
-scan. Release 1.1 is signed off: on the final database of run route-11,
-`make signoff` at commit 8a14cb7 gives SIGNOFF PASS in its whole run, and the
-project's own scripts pass. Release 1.0 is commit dadc0f1, signed off on run
-route-9.
+scan. @@RELEASE_LINE@@
 
-![routed layout, run route-11: signal wires by layer, macros at the north and south edges](runs/route-11.png)
+![routed layout, run route-12: signal wires by layer, macros at the north and south edges](runs/route-12.png)
 
-The picture is the routed database of run route-11, `make signoff` of the
-mended RTL at the frozen outline, from the flow's final report.
+The picture is the routed database of run route-12 at the frozen outline,
+from the flow's final report.
 
 ## Targets
 
 The outline is frozen: core 298.944 x 187.920 um (die 303.264 x 192.240 um,
-58,299.5 um2) from run place-5. Release 1.1 changes the RTL of release 1.0
-(commit dadc0f1) to mend the defects listed under Closed and open, and its
-layout is run route-11 (runs/route-11.rst): `make signoff` in a fresh clone
-with an empty build folder, synthesis to detailed routing at commit b0ff65c
-and the ECO, final stages, views, own scripts and whole sign-off run at
-commit 8a14cb7, whose flow differs only in the ECO's route step, which is off.
+58,299.5 um2) from run place-5. The layout is run route-12
+(runs/route-12.rst): `make signoff` in a fresh clone with an empty build
+folder, from synthesis to the whole sign-off run, at commit @@FLOW_COMMIT@@.
 Sign-off figures, the bench, coverage and mutant figures among them, come
-from that whole run (SIGNOFF PASS, 27 checks; runs/signoff.csv is its
-record), marked "sign-off"; the own scripts' figures come from the same final
-database.
+from that whole run (runs/signoff.csv is its record), marked "sign-off"; the
+own scripts' figures come from the same final database.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -56,83 +49,36 @@ database.
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; both survivors change no output (doc/verification.rst) | sign-off mutants |
 | TPMI agreement with a float reference | | 94.4% subband, 95.5% wideband over 400 scenarios | runs/width_study.md |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the commit that adds this README's figures; its RTL, bench,
-flow, constraints and sign-off configuration are those of commit 8a14cb7, at
-which `make signoff` gave SIGNOFF PASS.
+Release 1.2 is the commit that adds this README's figures. Its RTL, bench,
+flow, constraints and sign-off configuration are those of commit
+@@FLOW_COMMIT@@, at which `make signoff` gave SIGNOFF PASS and exited 0.
+Release 1.1 is commit 55beeb6 (run route-11) and release 1.0 is commit
+dadc0f1 (run route-9).
 
-- Run route-11 (runs/route-11.rst): `make signoff` in a fresh clone with an
-  empty build folder. Synthesis to detailed routing ran at commit b0ff65c
-  (from 21:30 to 00:21, detailed routing 1 h 18 min at 8 threads, peak
-  48.9 GB with the swap file). The ECO's route step, run for 7 register
-  clock pins over 60 ps at the slow corner, stopped with signal 11 in the
-  router (review row I18), so the route step is off by default from commit
-  8a14cb7, and `make signoff` at that commit resumed the same build folder
-  from the ECO: the threshold swaps moved 23 cells short of the ECO's 5 ps
-  setup margin to SLVT, the final stages gave
-  +10.93 ps setup and no violation, and the whole run gave SIGNOFF PASS
-  (27 checks; not applicable: lock, since the clone has no locked limits
-  beside it, frozen, antenna, rebuilt, levels, faults and record) with
-  `make signoff` exiting 0.
-- Own scripts on the same database: the views' read-back, check_clocks,
+- Own scripts on the final database: the views' read-back, check_clocks,
   check_layout, scan_shift and check_idle_power pass. `signoff lock` in this
   checkout passes.
 - Hand-off views are built by `make views` into build/views (table in
-  doc/integration.rst). On route-11 LEF, Liberty at the slow, typical and fast
-  corners, both netlists and the GDS agree on all 313 signal pins, and every
-  port budget of every corner is met (narrowest: fast output hold, 78.0 ps of
-  margin).
-- Scripts of earlier ECOs that this layout does not use stay in the tree
-  outside the flow: route-6's DRT-1231 pin patch is `eco/route-6.mk`, and it
-  runs at commit 6ad5e74, where `flow/eco.mk` carries it.
+  doc/integration.rst). @@VIEWS_LINE@@
+- Scripts of ECOs that this layout does not use stay in the tree outside the
+  build and CI: route-6's DRT-1231 pin patch is `eco/route-6.mk`, which runs
+  at commit 6ad5e74, where `flow/eco.mk` carries it.
 
 ## Closed and open
 
-Signed off at release 1.1 (whole run on route-11's final database): size,
-design, bench, structure, coverage, grid, equiv, gatesim, mutants, drc, rtl,
-macros, lvs, placement, crossings, parasitics, electrical, slack (setup and
-hold in all four modes at SS, TT and FF), corners, power, exceptions,
-constrained, clocks, sdc, ir, routing and goals; lock passes by `signoff lock`
-in this checkout.
+Signed off (whole run on route-12's final database): @@SIGNED_LIST@@
 
-Mended in release 1.1, each with a check that fails on release 1.0:
-
-- A BIST start packet held over a run, behind another start packet or a pin
-  start, starts a run of its own once the run ends, and `bist_done` stays high
-  for 8 cycles first (bench run `bistorder`, review row I15).
-- The results of a BIST run (`bist_fail`, `BIST_FAIL`, `BIST_CYCLES`, both
-  March lengths, `STATUS.BIST_DONE`) are kept until the next run ends, so
-  reads queued ahead of a start find them (`bistorder`; the BIST fault
-  bench's second run keeps the failing result on `bist_fail` until its end).
-- A UE start that closes an open UE is one whitening command: the refresh
-  behind 140 such starts takes 1,255 cycles (3,238 on release 1.0) and the
-  report behind them 656 (2,391) (`uestarts`, I16).
-- 4-PRB UEs across a subband edge take 198 cycles each (216): the scoring unit
-  holds two waiting jobs and the whitening no longer waits for it to empty,
-  so the refresh behind them takes 2,364 cycles (2,482) (`edgeue`, I17). The
-  specification's budget derives this worst legal case.
-- The synthesis stage's inputs list the constraint files that `flow/flow.sdc`
-  sources, so a change of budget, period, derate or load reruns the flow
-  (tests/test_stage.py).
-- `make signoff` fails unless the whole run ends in SIGNOFF PASS
-  (`scripts/signoff_verdict.sh`, seen failing on a SIGNOFF PARTIAL log).
-- The coverage exclusion in `tps_ingress` matches only the admission mode's
-  default arm; the control arm and the opcode 4 to 7 arm are counted again.
-- The interface document states what a verifier had to guess: REFRESH_BUSY
-  against the complete flag, when a read takes its value, the BIST pin
-  timing and minimum pulse, the first transfer after reset, header-only
-  report bits and the cases the model used to refuse.
-
-Closed besides, as at release 1.0: the specification, interface,
-integration notes and review table; the bit-exact model with its float
-reference and width study; the full RTL at full size at its frozen outline;
-the testbench, whose twelve runs pass against the model's cases on the RTL
-and on the final netlist; the four-state run and the random power-up runs;
-the unit benches and the BIST fault bench; the clock tree with the macros on
-the register tree and the scan chains stitched again in leaf order; the own
-scripts on route-11's final database. The placed worst slack now meets the
--51 ps bar (-26.4 ps).
+Closed: the specification, interface, integration notes and review table;
+the bit-exact model with its float reference and width study; the full RTL
+at full size at its frozen outline; the testbench, whose twelve runs pass
+against the model's cases on the RTL, and its gate-level runs on the final
+netlist; the four-state run and the random power-up runs; the unit benches
+and the BIST fault bench; the clock tree with the macros on the register
+tree and the scan chains stitched again in leaf order; the own scripts on
+route-12's final database; every row of doc/design_review.rst but those
+listed below.
 
 Open:
 
@@ -201,7 +147,7 @@ says so in its log. CI never routes.
 | `make cases` | regenerates tests/cases from the model |
 | `make -f flow/flow.mk flow-place` | synthesis, floorplan and placement into build/flow, each stage skipped when the stamp of its inputs matches (`scripts/stage.sh`) |
 | `make cell-count` | cell count by unit into runs/cell_count.md |
-| `make -f flow/flow.mk flow-finish TPS_WORK=...` | clock tree, global routing with repair, detailed routing (8 threads, with the swap step), the post-route ECO (`flow-eco`: extraction in its own session, SLVT swaps of failing setup paths and slew drivers, and what stays open printed; with `TPS_ECO_ROUTE=1`, port buffers, clock-leaf moves, sizing and buffering with an incremental route; settings in flow/eco.mk), then `flow-final`: fill, final report and GDS; stamped stages as above |
+| `make -f flow/flow.mk flow-finish TPS_WORK=...` | clock tree, global routing with repair, detailed routing (8 threads, with the swap step), the post-route ECO (`flow-eco`: extraction in its own session, SLVT swaps of failing setup paths and slew drivers, and what stays open printed; then, unless nothing is open or only register clock pins over 60 ps at the slow corner (`TPS_ECO_ROUTE=auto`; 1 always, 0 never), port buffers, clock-leaf moves, sizing and buffering with an incremental route; settings in flow/eco.mk), then `flow-final`: fill, final report and GDS; stamped stages as above |
 | `make signoff` | the level from a clean checkout to GDS with the ECO, then `signoff run --record` as soon as the final database exists, with the views and the own checks beside it (outside CI); it fails unless every own check passes and the run ends in SIGNOFF PASS |
 | `signoff run signoff/tps.toml --release --out build/signoff/release` | the release bars on the final database: every check, nothing pending (outside CI) |
 | `make views` | hand-off views into build/views (GDS, abstract LEF, Liberty for each corner in a session of its own, the netlist with and without physical cells, SPEF, the SDC of each mode), read back by `scripts/check_views.sh`; `tests/views/bad_inputs.sh build/views` shows that check failing on broken copies |
