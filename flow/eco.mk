@@ -8,6 +8,9 @@ export TPS_ECO_NEIGHBOUR_UM = 1.0
 # The master of the port buffers (TPS_PORT_BUFFER) comes from flow/flow.mk, which the tree's post-step reads too.
 # the specification's clock slew limit (60 ps at TT), held at the slow corner, where it reads higher
 export TPS_ECO_CLOCK_SLEW_PS = 60
+# a net with a slew miss has its loads split into groups of at most this many, each behind a new buffer
+export TPS_ECO_SPLIT_LOADS = 26
+export TPS_ECO_SPLIT_BUFFER = BUFx12_ASAP7_75t_L
 # DRT-1231 stops in the ECO's route, each met by removing that pin's net's wires; pins and cells known ahead
 # go in TPS_ECO_REROUTE_PINS and TPS_ECO_SHIFT_INSTS (flow/eco.tcl)
 export TPS_ECO_ROUTE_RETRIES = 3

@@ -210,6 +210,47 @@ if {$eco_route} {
   }
   puts "tps eco: $moved_leaves clock leaf drivers moved"
 
+  # loads of a net with slew misses split behind new buffers
+  # Route-12's swap pass left 34 load pins over the 320 ps slew limit at the slow corner (up to 339 ps), all on
+  # one net of 104 loads behind a BUFx24, already the strongest buffer, with 58 ps of setup slack through it.
+  # repair_design, which sees the net's extracted parasitics, left it as it was. The loads of each net with a
+  # slew miss are sorted along the longer side of their bounding box and split into groups of at most
+  # TPS_ECO_SPLIT_LOADS, each behind a new buffer of TPS_ECO_SPLIT_BUFFER at the group's centre.
+  set split_nets [dict create]
+  foreach name [eco_slew_pins] {
+    set net [get_nets -of_objects [get_pins $name]]
+    dict set split_nets [get_full_name $net] $net
+  }
+  set split_buffers 0
+  dict for {net_name net} $split_nets {
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+      lappend loads [list $x $y $pin]
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set loads [lsort -integer -index $axis $loads]
+    set groups [expr {max(2, ([llength $loads] + $::env(TPS_ECO_SPLIT_LOADS) - 1) / $::env(TPS_ECO_SPLIT_LOADS))}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    set tag [regsub -all {[^A-Za-z0-9]} $net_name _]
+    for {set group 0} {$group < $groups} {incr group} {
+      set chunk [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      if {![llength $chunk]} {
+        continue
+      }
+      set cx [expr {[tcl::mathop::+ {*}[lmap load $chunk {lindex $load 0}]] / [llength $chunk] / 1000.0}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap load $chunk {lindex $load 1}]] / [llength $chunk] / 1000.0}]
+      insert_buffer -buffer_cell $::env(TPS_ECO_SPLIT_BUFFER) -load_pins [lmap load $chunk {lindex $load 2}] \
+        -location [list $cx $cy] -buffer_name tps_eco_split_${tag}_$group -net_name tps_eco_split_${tag}_$group
+      incr split_buffers
+      puts "tps eco: [llength $chunk] loads of $net_name behind tps_eco_split_${tag}_$group at $cx $cy um"
+    }
+  }
+  puts "tps eco: [dict size $split_nets] nets with slew misses split behind $split_buffers buffers"
+
   # cells moved aside
   # Route-6's ECO stopped in detailed routing with DRT-1231 on u_ingress.queue_head[77]/SE three times in the
   # same window, once after that pin's net had lost its wires (2dd3090), so the flop's place, not its net's
