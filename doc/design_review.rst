@@ -382,7 +382,7 @@ After release 1.0
 These rows come from legal traffic that a release handled against the
 interface document or missed the specification's limits with. Each failing
 case is a bench run that fails on that release: rows I15 to I17 on release
-1.0, row I19 on release 1.1. Row I18 is a flow fault.
+1.0, row I19 on release 1.1. Rows I18 and I20 are flow faults.
 
 .. list-table::
    :header-rows: 1
@@ -452,9 +452,12 @@ case is a bench run that fails on that release: rows I15 to I17 on release
        (``TPS_ECO_ROUTE=auto`` in ``flow/flow.mk``), since the
        specification's clock slew limit is 60 ps at the typical corner,
        which sign-off and ``scripts/check_clocks.tcl`` judge. Any other open
-       class, which sign-off judges at every corner, runs it. When it stops,
-       the swapped database goes on, and ``5_2_route_eco_stopped.txt`` lists
-       the classes still open for sign-off to judge.
+       class, which sign-off judges at every corner, runs it. It runs with
+       the system's allocator: with jemalloc preloaded it stopped with
+       signal 11 in jemalloc's free on route-12's database, twice in the same
+       place, and without it ran on. When it stops, the swapped database goes
+       on, and ``5_2_route_eco_stopped.txt`` lists the classes still open for
+       sign-off to judge.
      - Runs route-11 and route-12, their own scripts and whole sign-off runs.
      - see runs/route-11.rst and runs/route-12.rst
    * - I19
@@ -472,3 +475,18 @@ case is a bench run that fails on that release: rows I15 to I17 on release
        from 8 before to 16 after the rise of ``bist_done``), and the port
        monitor.
      - passes
+   * - I20
+     - After detailed routing of route-12, 34 load pins were over the 320 ps
+       slew limit at the slow corner (up to 339 ps), all on one net of 104
+       NOR2 loads in the ingress input register behind a BUFx24, already the
+       strongest buffer. The global-route repair had estimated it under its
+       20% margin, and the ECO's ``repair_design``, which sees the net's
+       extracted parasitics, repaired nothing.
+     - medium
+     - The ECO's route step sorts the loads of each net with a slew miss
+       along the longer side of their bounding box and splits them into
+       groups of at most 26, each behind a new BUFx12 at the group's centre
+       (``TPS_ECO_SPLIT_LOADS``, ``TPS_ECO_SPLIT_BUFFER``), then routes the
+       changed nets again.
+     - Run route-12, its ECO and its whole sign-off run.
+     - see runs/route-12.rst

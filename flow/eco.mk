@@ -13,5 +13,10 @@ export TPS_ECO_SPLIT_LOADS = 26
 export TPS_ECO_SPLIT_BUFFER = BUFx12_ASAP7_75t_L
 # DRT-1231 stops in the ECO's route, each met by removing that pin's net's wires; pins and cells known ahead
 # go in TPS_ECO_REROUTE_PINS and TPS_ECO_SHIFT_INSTS (flow/eco.tcl)
+# Route-12's ECO route stopped with DRT-1231 on this flop's scan-enable pin, 47 um from the nearest cell the
+# ECO changed, as route-6's did on u_ingress.queue_head[77] (eco/route-6.mk): the pin's net loses its wires and
+# the flop moves two sites east.
+export TPS_ECO_REROUTE_PINS = g_lane[0].u_lane.imag_real_low_high[6]$$_DFF_P_/SE
+export TPS_ECO_SHIFT_INSTS = g_lane[0].u_lane.imag_real_low_high[6]$$_DFF_P_
 export TPS_ECO_ROUTE_RETRIES = 3
 # TPS_ECO_ROUTE, the switch of the route step after the threshold swaps, is in flow/flow.mk.
