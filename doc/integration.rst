@@ -231,8 +231,11 @@ Open items
 ----------
 
 Release 1.1 is signed off: the whole sign-off run on the final database of
-run route-11 gives SIGNOFF PASS, and ``signoff/pending`` is empty. What stays
-open is outside sign-off's bars:
+run route-11 gives SIGNOFF PASS, and ``signoff/pending`` is empty. The RTL
+after release 1.1 mends a BIST start fault (row I19 of
+``doc/design_review.rst``); its layout, run route-12, is not finished, so the
+figures of this document are route-11's. What stays open besides is outside
+sign-off's bars:
 
 - The worst register clock slew is 59.6 ps at the typical corner against the
   specification's 60 ps. The ECO's route step, which would move the leaf

@@ -8,22 +8,30 @@ factors, reduced to 4x4 Gram matrices averaged over the PRBs received, and
 scored against every rank-1 and rank-2 TPMI. The best TPMI per subband and
 wideband goes to the uplink scheduler. The block is flat in ASAP7 at
 983.04 MHz with 4 accumulation lanes and 15 SRAM macros, memory BIST and
-scan. @@RELEASE_LINE@@
+scan. Release 1.1, commit 55beeb6, is signed off: on the final database of
+run route-11, `make signoff` at commit 8a14cb7 gives SIGNOFF PASS in its
+whole run, and the project's own scripts pass. Release 1.0 is commit dadc0f1
+(run route-9). The tree after release 1.1 mends a BIST start fault (review
+row I19) and is not signed off: its layout, run route-12, had reached the
+ECO's detailed route, with no result, at the commit that adds this text.
 
-![routed layout, run route-12: signal wires by layer, macros at the north and south edges](runs/route-12.png)
+![routed layout, run route-11: signal wires by layer, macros at the north and south edges](runs/route-11.png)
 
-The picture is the routed database of run route-12 at the frozen outline,
-from the flow's final report.
+The picture is the routed database of run route-11, release 1.1's layout at
+the frozen outline, from the flow's final report.
 
 ## Targets
 
 The outline is frozen: core 298.944 x 187.920 um (die 303.264 x 192.240 um,
-58,299.5 um2) from run place-5. The layout is run route-12
-(runs/route-12.rst): `make signoff` in a fresh clone with an empty build
-folder, from synthesis to the whole sign-off run, at commit @@FLOW_COMMIT@@.
-Sign-off figures, the bench, coverage and mutant figures among them, come
-from that whole run (runs/signoff.csv is its record), marked "sign-off"; the
-own scripts' figures come from the same final database.
+58,299.5 um2) from run place-5. The table is release 1.1's: its layout is
+run route-11 (runs/route-11.rst), `make signoff` in a fresh clone with an
+empty build folder, synthesis to detailed routing at commit b0ff65c and the
+rest at commit 8a14cb7. Sign-off figures come from that whole run (SIGNOFF
+PASS, 27 checks; runs/signoff.csv is its record), marked "sign-off"; the own
+scripts' figures come from the same final database. On the RTL after release
+1.1 (commit 0f7eb6f), `signoff run --only lock,design,bench,mutants,coverage`
+passes with the same bench, coverage and mutant figures as route-11's whole
+run.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -49,26 +57,52 @@ own scripts' figures come from the same final database.
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; both survivors change no output (doc/verification.rst) | sign-off mutants |
 | TPMI agreement with a float reference | | 94.4% subband, 95.5% wideband over 400 scenarios | runs/width_study.md |
 
-## Release 1.2
+## Release 1.1
 
-Release 1.2 is the commit that adds this README's figures. Its RTL, bench,
-flow, constraints and sign-off configuration are those of commit
-@@FLOW_COMMIT@@, at which `make signoff` gave SIGNOFF PASS and exited 0.
-Release 1.1 is commit 55beeb6 (run route-11) and release 1.0 is commit
-dadc0f1 (run route-9).
+Release 1.1 is commit 55beeb6. Its RTL, bench, flow, constraints and sign-off
+configuration are those of commit 8a14cb7, at which `make signoff` gave
+SIGNOFF PASS and exited 0 on route-11's build folder.
 
-- Own scripts on the final database: the views' read-back, check_clocks,
-  check_layout, scan_shift and check_idle_power pass. `signoff lock` in this
-  checkout passes.
+- Own scripts on the same database: the views' read-back, check_clocks,
+  check_layout, scan_shift and check_idle_power pass. `signoff lock` passes.
 - Hand-off views are built by `make views` into build/views (table in
-  doc/integration.rst). @@VIEWS_LINE@@
-- Scripts of ECOs that this layout does not use stay in the tree outside the
+  doc/integration.rst). On route-11 LEF, Liberty at the slow, typical and fast
+  corners, both netlists and the GDS agree on all 313 signal pins, and every
+  port budget of every corner is met (narrowest: fast output hold, 78.0 ps of
+  margin).
+- Scripts of ECOs that a layout does not use stay in the tree outside the
   build and CI: route-6's DRT-1231 pin patch is `eco/route-6.mk`, which runs
   at commit 6ad5e74, where `flow/eco.mk` carries it.
 
+## After release 1.1
+
+- The BIST controller becomes idle one edge after its request falls, on the
+  edge at which the ingress leaves its hold, so the two take or ignore every
+  start together (review row I19). A rise of `bist_start` that the block first
+  samples up to one edge after the rise of `bist_done` belongs to the run that
+  ends; a later one starts a whole run (doc/interface.rst). Bench run
+  `bistorder` checks every offset from 8 edges before to 16 after.
+- Flow: register clock leaves reaching a sink further than 25 um move to the
+  centre of their sinks; the ECO's route step runs unless only register clock
+  pins over 60 ps at the slow corner are open (`TPS_ECO_ROUTE=auto`), without
+  jemalloc, and splits the loads of a net with slew misses behind new buffers
+  (review row I20); route-12's DRT-1231 pin is named in `flow/eco.mk`.
+- Run route-12 (runs/route-12.rst), `make signoff` in a fresh clone, resumed
+  at the ECO after each flow change: placed -93.9 ps (-4.63 ps after the
+  flow's repair), global routing -10.68 ps with no overflow, detailed routing
+  clean; the ECO's swap pass left 34 slew misses on one net, and the route
+  step that splits it was in detailed routing, with no result, at the commit
+  that adds this text. Its final stages, views, own scripts and whole sign-off
+  run have not run.
+
 ## Closed and open
 
-Signed off (whole run on route-12's final database): @@SIGNED_LIST@@
+Signed off at release 1.1 (whole run on route-11's final database): size,
+design, bench, structure, coverage, grid, equiv, gatesim, mutants, drc, rtl,
+macros, lvs, placement, crossings, parasitics, electrical, slack (setup and
+hold in all four modes at SS, TT and FF), corners, power, exceptions,
+constrained, clocks, sdc, ir, routing and goals; lock passes by `signoff lock`
+in this checkout.
 
 Closed: the specification, interface, integration notes and review table;
 the bit-exact model with its float reference and width study; the full RTL
@@ -77,26 +111,40 @@ against the model's cases on the RTL, and its gate-level runs on the final
 netlist; the four-state run and the random power-up runs; the unit benches
 and the BIST fault bench; the clock tree with the macros on the register
 tree and the scan chains stitched again in leaf order; the own scripts on
-route-12's final database; every row of doc/design_review.rst but those
+route-11's final database; every row of doc/design_review.rst but those
 listed below.
 
 Open:
 
-- The ECO's route step is off by default (review row I18): on route-11 it
-  stopped once with signal 11 in the router's design read, and on a second
-  try began to route the whole die again. The class it was run for, register
-  clock pins over 60 ps at the slow corner (7 pins), is judged by sign-off at
-  the specification's typical corner, where the worst pin reads 59.6 ps
-  against 60 ps: the margin is 0.4 ps.
-- From an empty build folder the flow takes 3 to 5 h to GDS (route-11: about
-  4 h with the ECO's stop) and a whole sign-off run about 55 min to 2 h 40 min.
-  The stages keep stamps of their inputs and command lines (`scripts/stage.sh`),
-  so a kept build folder resumes at the first stage whose inputs changed; an
-  edit of a recipe in `flow/flow.mk` alone reruns nothing.
-- Detailed routing peaks at 48.9 GB at 8 threads (route-11), so a rebuild
-  needs the swap step's file on a 47 GB machine.
+- The layout of the RTL after release 1.1: run route-12 is not finished and
+  nothing of it is signed off. `make signoff` resumes a kept build folder at
+  the ECO; from an empty one it runs the whole flow.
+- On release 1.1's layout the worst register clock slew is 59.6 ps at the
+  typical corner against the specification's 60 ps (0.4 ps of margin).
+- The placed worst setup slack misses the plan's -51 ps bar before repair:
+  -93.9 ps on route-12 (route-11 met it at -26.4 ps with the same placement flow;
+  route-9 read -60.9 ps). The worst placed path runs through the whitening
+  solve unit's carry chain, whose RTL did not change; the flow's repairs close
+  it.
+- The ECO's route step, which route-12 needed for one net's slew misses, has
+  stopped in three ways on this block: signal 11 in the router's design read
+  on route-11, signal 11 in jemalloc's free on route-12 (it now runs without
+  jemalloc), and DRT-1231 on untouched scan-enable pins (route-6 and
+  route-12), for which the flop and net are named ahead in `flow/eco.mk`; its
+  retry cannot read the pin from the router's error. A database other than
+  route-12's may stop it on another pin. Review rows I18 and I20.
+- From an empty build folder the flow takes 3 to 5 h to GDS and a whole
+  sign-off run about 55 min to 2 h 40 min. The stages keep stamps of their
+  inputs and command lines (`scripts/stage.sh`), so a kept build folder
+  resumes at the first stage whose inputs changed; an edit of a recipe in
+  `flow/flow.mk` alone reruns nothing.
+- Detailed routing peaks at 40 to 49 GB at 8 threads (route-11 and route-12),
+  so a rebuild needs the swap step's file on a 47 GB machine.
 - The bench is built for 4 lanes, so the refresh and report figures at 6
-  lanes were not measured.
+  lanes were not measured; a probe with a 6-lane copy of the bench ran only
+  `bistorder` (runs/route-12.rst).
+- The release run (`signoff run --release`) was not run for release 1.1;
+  `make signoff` runs the whole run, which has no release-only entries.
 - Weaknesses: two mutants survive that change no output (doc/verification.rst);
   the bench never sends a rejected UE start while a UE is open, so two branch
   arms stay unreached; register copies are kept apart by `(* keep *)` or
@@ -104,10 +152,9 @@ Open:
   clock-arrival procedures, which are not a documented interface; the fault
   bench is not part of sign-off coverage; the views check times each corner's
   model against an ideal parent clock; the whitening unit bench's Icarus runs
-  take about 8 minutes each; the rtl check's 208 undecided registers rest on
-  random runs only; the ECO's route step stopped with RSZ-0074 on a small test
-  design (`gcd`) and with signal 11 on route-11; the SRAMs' timing rests on
-  typical-only Liberty and their power on the specification's figures.
+  take about 8 minutes each; the rtl check's undecided registers rest on
+  random runs only; the SRAMs' timing rests on typical-only Liberty and their
+  power on the specification's figures.
 
 The block is flat, so there is no hierarchy to time flat.
 
