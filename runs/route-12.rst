@@ -124,8 +124,9 @@ State at commit 57af2dd
 ``make signoff`` at 57af2dd resumed the clone's build folder at the ECO
 (08:46): the swap pass as before, then the route step put the 4 split
 buffers in, moved the BIST clock buffer and the named flop, and routed 1,344
-nets again. The router passed the DRT-1231 pin and was at 40% of its first
-pass (307 violations) at 09:18, when this record was written; its result,
+nets again. The router passed the DRT-1231 pin and was past 90% of its first
+pass (923 violations, 40% at 09:18) at 09:45, when this record was written;
+its result,
 the final stages, the views, the own scripts and the whole sign-off run were
 not reached. Nothing of route-12 is signed off, and no figure of it stands
 in the README's targets table.

@@ -30,8 +30,8 @@ rest at commit 8a14cb7. Sign-off figures come from that whole run (SIGNOFF
 PASS, 27 checks; runs/signoff.csv is its record), marked "sign-off"; the own
 scripts' figures come from the same final database. On the RTL after release
 1.1 (commit 0f7eb6f), `signoff run --only lock,design,bench,mutants,coverage`
-passes with the same bench, coverage and mutant figures as route-11's whole
-run.
+passes its five checks with the same bench, coverage and mutant figures as
+route-11's whole run.
 
 | target | limit | measured | from |
 |---|---|---|---|
