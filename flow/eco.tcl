@@ -338,10 +338,13 @@ if {$eco_route} {
       }
     }
   }
-  # Neighbours of a changed cell are routed again too. Route-6's ECO stopped 40 minutes into detailed routing
-  # with DRT-1231 on a scan-enable pin of an untouched flop (u_ingress.queue_head[77]), whose access the new
-  # cells beside it had taken. Cells within TPS_ECO_NEIGHBOUR_UM of a changed cell lose their nets' wires.
-  # Not yet run to the end: the route-6 ECO ended at that error.
+  # Neighbours of a new, resized or moved cell are routed again too. Route-6's ECO stopped 40 minutes into
+  # detailed routing with DRT-1231 on a scan-enable pin of an untouched flop (u_ingress.queue_head[77]), whose
+  # access the new cells beside it had taken. Cells within TPS_ECO_NEIGHBOUR_UM of such a cell lose their nets'
+  # wires. A cell that only has a pin on another net keeps its place and shape, so its neighbours keep theirs:
+  # route-12's 104 loads moved behind new buffers brought 1,122 neighbour nets in (scan-enable nets of up to 44
+  # pins among them), and its route stopped twice with DRT-1231 on scan-enable pins of untouched flops 39 to
+  # 48 um from any moved cell.
   set reach [expr {round($::env(TPS_ECO_NEIGHBOUR_UM) * [$block getDbUnitsPerMicron])}]
   set bin [expr {10 * $reach}]
   set bins [dict create]
@@ -352,7 +355,7 @@ if {$eco_route} {
   set neighbours 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [eco_signature $inst]} {
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq [lrange [eco_signature $inst] 0 1]} {
       continue
     }
     set box [$inst getBBox]
@@ -429,21 +432,78 @@ if {$eco_route} {
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
     set arguments [concat $arguments $::env(DETAILED_ROUTE_ARGS)]
   }
-  # A DRT-1231 on a pin of a net with wires: that net loses its wires and the route starts again, up to
-  # TPS_ECO_ROUTE_RETRIES times. The router writes the database only at its end, so a stopped run leaves it as it was.
+  # A DRT-1231 (a pin without an access point) stops the route; the router writes the database only at its
+  # end, so a stopped run leaves it as it was. The pin is read from the router's messages (the error itself
+  # carries only its code). Its net loses its wires, and its cell moves by two sites (east first, then west,
+  # up to four steps) to a free place in its row, with its nets routed again, since on route-6 the flop's place
+  # and not its net's wires decided it (flow/eco.mk). Then the route starts again, up to TPS_ECO_ROUTE_RETRIES
+  # times.
+  proc eco_free_shift {block inst} {
+    set box [$inst getBBox]
+    set site [[[$inst getMaster] getSite] getWidth]
+    lassign [$inst getLocation] x y
+    foreach step {2 -2 4 -4 6 -6 8 -8} {
+      set x0 [expr {[$box xMin] + $step * $site}]
+      set x1 [expr {[$box xMax] + $step * $site}]
+      set core [$block getCoreArea]
+      if {$x0 < [$core xMin] || $x1 > [$core xMax]} {
+        continue
+      }
+      set free 1
+      foreach other [$block getInsts] {
+        if {$other eq $inst} {
+          continue
+        }
+        set obox [$other getBBox]
+        if {[$obox xMax] > $x0 && [$obox xMin] < $x1 && [$obox yMax] > [$box yMin] && [$obox yMin] < [$box yMax]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        return [expr {$x + $step * $site}]
+      }
+    }
+    return ""
+  }
   for {set try 0} {1} {incr try} {
-    if {![catch {detailed_route {*}$arguments} message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$arguments} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
       break
     }
-    if {$try >= $::env(TPS_ECO_ROUTE_RETRIES) || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    if {$try >= $::env(TPS_ECO_ROUTE_RETRIES) || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
       utl::error FLW 946 "detailed routing in the ECO stopped: $message"
     }
-    set net [eco_pin_net $block [string map {\\ {}} $pin]]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      utl::error FLW 947 "detailed routing in the ECO stopped on $pin, whose net has no wire to remove: $message"
+    set pin [string map {\\ {}} $pin]
+    set net [eco_pin_net $block $pin]
+    if {$net eq "NULL"} {
+      utl::error FLW 947 "detailed routing in the ECO stopped on $pin, which has no net: $message"
     }
-    puts "tps eco: DRT-1231 on $pin; the wires of [$net getName] are removed and the route starts again"
-    odb::dbWire_destroy [$net getWire]
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {[string last / $pin] - 1}]]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 949 "detailed routing in the ECO stopped on $pin, which is on no cell: $message"
+    }
+    global_route -start_incremental
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set x [eco_free_shift $block $inst]
+    if {$x ne ""} {
+      lassign [$inst getLocation] x0 y0
+      $inst setLocation $x $y0
+      foreach iterm [$inst getITerms] {
+        set other [$iterm getNet]
+        if {$other ne "NULL" && ![$other isSpecial] && [$other getWire] ne "NULL"} {
+          odb::dbWire_destroy [$other getWire]
+        }
+      }
+      puts "tps eco: DRT-1231 on $pin; [$inst getName] moves from [expr {$x0 / 1000.0}] to [expr {$x / 1000.0}] um, its nets lose their wires, and the route starts again"
+    } else {
+      puts "tps eco: DRT-1231 on $pin; no free place for [$inst getName] within eight sites, so only the wires of [$net getName] are removed and the route starts again"
+    }
+    global_route -end_incremental
   }
   # Rerouted nets can break the antenna rule again, so repair and route again as the routing stage does.
   set rounds 0
