@@ -11,12 +11,13 @@ export TPS_ECO_CLOCK_SLEW_PS = 60
 # a net with a slew miss has its loads split into groups of at most this many, each behind a new buffer
 export TPS_ECO_SPLIT_LOADS = 26
 export TPS_ECO_SPLIT_BUFFER = BUFx12_ASAP7_75t_L
-# DRT-1231 stops in the ECO's route, each met by removing that pin's net's wires; pins and cells known ahead
-# go in TPS_ECO_REROUTE_PINS and TPS_ECO_SHIFT_INSTS (flow/eco.tcl)
-# Route-12's ECO route stopped with DRT-1231 on this flop's scan-enable pin, 47 um from the nearest cell the
-# ECO changed, as route-6's did on u_ingress.queue_head[77] (eco/route-6.mk): the pin's net loses its wires and
-# the flop moves two sites east.
-export TPS_ECO_REROUTE_PINS = g_lane[0].u_lane.imag_real_low_high[6]$$_DFF_P_/SE
-export TPS_ECO_SHIFT_INSTS = g_lane[0].u_lane.imag_real_low_high[6]$$_DFF_P_
+# DRT-1231 stops in the ECO's route, each met by removing that pin's net's wires and moving its cell two sites
+# east. Pins and cells known ahead go in TPS_ECO_REROUTE_PINS and TPS_ECO_SHIFT_INSTS (flow/eco.tcl); a pin met
+# in the route is added to 5_2_route_eco_access.txt and the route step runs again in a new session, up to
+# TPS_ECO_ROUTE_RETRIES times (flow/flow.mk).
+# Route-12's ECO route stopped with DRT-1231 on the scan-enable pins of these two flops, 47 and about 40 um from
+# the nearest cell the ECO changed, as route-6's did on u_ingress.queue_head[77] (eco/route-6.mk).
+export TPS_ECO_REROUTE_PINS = g_lane[0].u_lane.imag_real_low_high[6]$$_DFF_P_/SE u_whiten.ue_recip[2]$$_DFFE_PP_/SE
+export TPS_ECO_SHIFT_INSTS = g_lane[0].u_lane.imag_real_low_high[6]$$_DFF_P_ u_whiten.ue_recip[2]$$_DFFE_PP_
 export TPS_ECO_ROUTE_RETRIES = 3
 # TPS_ECO_ROUTE, the switch of the route step after the threshold swaps, is in flow/flow.mk.

@@ -251,12 +251,35 @@ if {$eco_route} {
   }
   puts "tps eco: [dict size $split_nets] nets with slew misses split behind $split_buffers buffers"
 
+  # Pins on which an earlier session of this ECO stopped with DRT-1231 (5_2_route_eco_access.txt, written below)
+  # are handled as those named in TPS_ECO_SHIFT_INSTS and TPS_ECO_REROUTE_PINS.
+  set access_file $::env(RESULTS_DIR)/5_2_route_eco_access.txt
+  set access_pins {}
+  if {[file exists $access_file]} {
+    set file [open $access_file]
+    set access_pins [lsearch -all -inline -not [split [read $file] "\n"] {}]
+    close $file
+  }
+  set shift_insts {}
+  if {[env_var_exists_and_non_empty TPS_ECO_SHIFT_INSTS]} {
+    set shift_insts $::env(TPS_ECO_SHIFT_INSTS)
+  }
+  set reroute_pins {}
+  if {[env_var_exists_and_non_empty TPS_ECO_REROUTE_PINS]} {
+    set reroute_pins $::env(TPS_ECO_REROUTE_PINS)
+  }
+  foreach pin $access_pins {
+    puts "tps eco: $pin stopped an earlier session of this ECO with DRT-1231"
+    lappend shift_insts [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    lappend reroute_pins $pin
+  }
+
   # cells moved aside
   # Route-6's ECO stopped in detailed routing with DRT-1231 on u_ingress.queue_head[77]/SE three times in the
   # same window, once after that pin's net had lost its wires (2dd3090), so the flop's place, not its net's
   # wires, decides it. Each cell named in TPS_ECO_SHIFT_INSTS moves two sites east, and its nets are routed again.
-  if {[env_var_exists_and_non_empty TPS_ECO_SHIFT_INSTS]} {
-    foreach name $::env(TPS_ECO_SHIFT_INSTS) {
+  if {[llength $shift_insts]} {
+    foreach name $shift_insts {
       set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
       if {$inst eq "NULL"} {
         utl::error FLW 948 "no instance $name of TPS_ECO_SHIFT_INSTS"
@@ -406,8 +429,8 @@ if {$eco_route} {
     set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
     return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
   }
-  if {[env_var_exists_and_non_empty TPS_ECO_REROUTE_PINS]} {
-    foreach name $::env(TPS_ECO_REROUTE_PINS) {
+  if {[llength $reroute_pins]} {
+    foreach name $reroute_pins {
       set net [eco_pin_net $block $name]
       if {$net eq "NULL"} {
         utl::error FLW 945 "no net on pin $name of TPS_ECO_REROUTE_PINS"
@@ -432,78 +455,25 @@ if {$eco_route} {
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
     set arguments [concat $arguments $::env(DETAILED_ROUTE_ARGS)]
   }
-  # A DRT-1231 (a pin without an access point) stops the route; the router writes the database only at its
-  # end, so a stopped run leaves it as it was. The pin is read from the router's messages (the error itself
-  # carries only its code). Its net loses its wires, and its cell moves by two sites (east first, then west,
-  # up to four steps) to a free place in its row, with its nets routed again, since on route-6 the flop's place
-  # and not its net's wires decided it (flow/eco.mk). Then the route starts again, up to TPS_ECO_ROUTE_RETRIES
-  # times.
-  proc eco_free_shift {block inst} {
-    set box [$inst getBBox]
-    set site [[[$inst getMaster] getSite] getWidth]
-    lassign [$inst getLocation] x y
-    foreach step {2 -2 4 -4 6 -6 8 -8} {
-      set x0 [expr {[$box xMin] + $step * $site}]
-      set x1 [expr {[$box xMax] + $step * $site}]
-      set core [$block getCoreArea]
-      if {$x0 < [$core xMin] || $x1 > [$core xMax]} {
-        continue
-      }
-      set free 1
-      foreach other [$block getInsts] {
-        if {$other eq $inst} {
-          continue
-        }
-        set obox [$other getBBox]
-        if {[$obox xMax] > $x0 && [$obox xMin] < $x1 && [$obox yMax] > [$box yMin] && [$obox yMin] < [$box yMax]} {
-          set free 0
-          break
-        }
-      }
-      if {$free} {
-        return [expr {$x + $step * $site}]
-      }
+  # A DRT-1231 (a pin without an access point) stops the route. The pin is read from the router's messages,
+  # since the error itself carries only its code, and is added to 5_2_route_eco_access.txt; the flow then runs
+  # the route step again in a new session (flow/flow.mk), which moves that pin's cell and routes its net again as
+  # for the pins named in TPS_ECO_REROUTE_PINS. A second detailed_route in the same session, after the stop,
+  # found 20,608 violations at 60% of its first pass where the first had found 610 (route-12's ECO at 089bfd4),
+  # so the router is not run twice in one session.
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$arguments} message]
+  set text [utl::teeStringEnd]
+  if {$failed} {
+    # A pin met before is not added again, so the flow does not run the step again for it.
+    if {[regexp {Pin (\S+) does not have access point} $text -> pin]
+        && [set pin [string map {\\ {}} $pin]] ni $access_pins} {
+      set file [open $access_file a]
+      puts $file $pin
+      close $file
+      puts "tps eco: DRT-1231 on $pin, added to [file tail $access_file]"
     }
-    return ""
-  }
-  for {set try 0} {1} {incr try} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$arguments} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    if {$try >= $::env(TPS_ECO_ROUTE_RETRIES) || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
-      utl::error FLW 946 "detailed routing in the ECO stopped: $message"
-    }
-    set pin [string map {\\ {}} $pin]
-    set net [eco_pin_net $block $pin]
-    if {$net eq "NULL"} {
-      utl::error FLW 947 "detailed routing in the ECO stopped on $pin, which has no net: $message"
-    }
-    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $pin 0 [expr {[string last / $pin] - 1}]]]]
-    if {$inst eq "NULL"} {
-      utl::error FLW 949 "detailed routing in the ECO stopped on $pin, which is on no cell: $message"
-    }
-    global_route -start_incremental
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    set x [eco_free_shift $block $inst]
-    if {$x ne ""} {
-      lassign [$inst getLocation] x0 y0
-      $inst setLocation $x $y0
-      foreach iterm [$inst getITerms] {
-        set other [$iterm getNet]
-        if {$other ne "NULL" && ![$other isSpecial] && [$other getWire] ne "NULL"} {
-          odb::dbWire_destroy [$other getWire]
-        }
-      }
-      puts "tps eco: DRT-1231 on $pin; [$inst getName] moves from [expr {$x0 / 1000.0}] to [expr {$x / 1000.0}] um, its nets lose their wires, and the route starts again"
-    } else {
-      puts "tps eco: DRT-1231 on $pin; no free place for [$inst getName] within eight sites, so only the wires of [$net getName] are removed and the route starts again"
-    }
-    global_route -end_incremental
+    utl::error FLW 946 "detailed routing in the ECO stopped: $message"
   }
   # Rerouted nets can break the antenna rule again, so repair and route again as the routing stage does.
   set rounds 0

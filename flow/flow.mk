@@ -6,6 +6,9 @@ TPS_PLACED ?= 3_6_place_repair_timing.odb
 TPS_DESIGN_CONFIG ?= $(CURDIR)/flow/config.mk
 TPS_NICKNAME ?= tps
 TPS_RESULTS = $(TPS_WORK)/results/asap7/$(TPS_NICKNAME)/base
+TPS_LOGS = $(TPS_WORK)/logs/asap7/$(TPS_NICKNAME)/base
+# the ECO's settings, for the route step's retries
+include flow/eco.mk
 
 # The platform sets DONT_USE_CELLS itself, so the list is given here in full. DFFHQx4 has no scan twin.
 TPS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -95,7 +98,8 @@ flow-detail-route:
 # TPS_ECO_CLOCK_SLEW_PS at the slow corner alone, which sign-off judges at the typical corner. The route step
 # routes the whole die again (1.5 h or more on route-6, however few nets it touched), and on route-11's
 # database it stopped once with signal 11 in the router's design read after a clock leaf move and ran on the
-# second try. When it does not run, the swapped database goes on and the open classes are printed for
+# second try. A DRT-1231 stop adds its pin to 5_2_route_eco_access.txt and the step runs again in a new session,
+# up to TPS_ECO_ROUTE_RETRIES times (flow/eco.tcl). When it does not run, the swapped database goes on and the open classes are printed for
 # sign-off to judge. When it runs and stops, the same happens and 5_2_route_eco_stopped.txt lists them.
 # The route step runs with the system's allocator: with jemalloc preloaded, as detailed routing has it, it stopped
 # with signal 11 in jemalloc's free on route-12's swapped database twice in the same place, right after the
@@ -103,7 +107,8 @@ flow-detail-route:
 TPS_ECO_ROUTE ?= auto
 flow-eco:
 	bash scripts/ensure_swap.sh $(TPS_ROUTE_MEMORY_GIB)
-	rm -f $(TPS_RESULTS)/5_2_route_eco_open.txt $(TPS_RESULTS)/5_2_route_eco_stopped.txt
+	rm -f $(TPS_RESULTS)/5_2_route_eco_open.txt $(TPS_RESULTS)/5_2_route_eco_stopped.txt \
+	  $(TPS_RESULTS)/5_2_route_eco_access.txt
 	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco_extract
 	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco_swaps TPS_ECO_ROUTE=0
 	if [ ! -s $(TPS_RESULTS)/5_2_route_eco_open.txt ]; then \
@@ -119,9 +124,23 @@ flow-eco:
 	  cat $(TPS_RESULTS)/5_2_route_eco_open.txt; \
 	  cp $(TPS_RESULTS)/5_2_route.odb $(TPS_RESULTS)/5_2_route_swapped.odb && \
 	  cp $(TPS_RESULTS)/5_2_route_eco_after.spef $(TPS_RESULTS)/5_2_route_eco_swapped.spef && \
-	  if ! $(ORFS_LATE) NUM_CORES=$(TPS_ROUTE_THREADS) \
-	    run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco TPS_ECO_ROUTE=1 \
-	    TPS_ECO_INPUT=5_2_route_swapped.odb TPS_ECO_SPEF=5_2_route_eco_swapped.spef; then \
+	  try=0; routed=0; \
+	  while :; do \
+	    pins=$$(cat $(TPS_RESULTS)/5_2_route_eco_access.txt 2>/dev/null | wc -l); \
+	    if $(ORFS_LATE) NUM_CORES=$(TPS_ROUTE_THREADS) \
+	      run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco TPS_ECO_ROUTE=1 \
+	      TPS_ECO_INPUT=5_2_route_swapped.odb TPS_ECO_SPEF=5_2_route_eco_swapped.spef; then \
+	      routed=1; break; \
+	    fi; \
+	    try=$$((try + 1)); \
+	    if [ $$(cat $(TPS_RESULTS)/5_2_route_eco_access.txt 2>/dev/null | wc -l) -le $$pins ] \
+	      || [ $$try -gt $(TPS_ECO_ROUTE_RETRIES) ]; then \
+	      break; \
+	    fi; \
+	    cp $(TPS_LOGS)/5_2_route_eco.log $(TPS_LOGS)/5_2_route_eco_try$$try.log; \
+	    echo "flow-eco: the route step stopped with DRT-1231 on $$(tail -1 $(TPS_RESULTS)/5_2_route_eco_access.txt); it runs again (try $$try of $(TPS_ECO_ROUTE_RETRIES))"; \
+	  done; \
+	  if [ $$routed = 0 ]; then \
 	    echo "flow-eco: FAIL the route step stopped (5_2_route_eco.log), so the swapped database goes on with"; \
 	    echo "flow-eco: these open for sign-off to judge:"; \
 	    cat $(TPS_RESULTS)/5_2_route_eco_open.txt; \
