@@ -31,7 +31,7 @@ TPS_CLOCK_LEAF_REACH_UM = 25
 ORFS_LATE = $(ORFS) DONT_USE_CELLS='$(TPS_DONT_USE_LATE)' TPS_PORT_BUFFER=$(TPS_PORT_BUFFER) \
   TPS_CLOCK_LEAF_REACH_UM=$(TPS_CLOCK_LEAF_REACH_UM)
 
-.PHONY: flow-synth flow-place flow-place-run flow-cts flow-finish flow-final flow-eco flow-detail-route flow-report \
+.PHONY: flow-synth flow-place flow-place-run flow-cts flow-finish flow-final flow-eco flow-eco-hold flow-detail-route flow-report \
   flow-check flow-ci cell-count
 
 # stages with stamps (scripts/stage.sh): each runs again only when its inputs, or the stage before it, changed
@@ -44,6 +44,7 @@ TPS_PLACE_INPUTS = flow/floorplan_size.tcl flow/scan_swap.tcl flow/macro_place.t
 TPS_CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_trim.tcl flow/scan_restitch.tcl flow/port_buffers.tcl
 TPS_ROUTE_INPUTS = scripts/ensure_swap.sh
 TPS_ECO_INPUTS = flow/eco.mk flow/eco.tcl flow/eco_extract.tcl flow/port_buffers.tcl
+TPS_ECO_HOLD_INPUTS = flow/eco_hold.tcl
 TPS_FINAL_INPUTS = flow/final_pre.tcl
 SUBMAKE = $(MAKE) --no-print-directory -f flow/flow.mk NUM_CORES=$(NUM_CORES) TPS_ROUTE_THREADS=$(TPS_ROUTE_THREADS) \
   TPS_WORK=$(TPS_WORK)
@@ -73,7 +74,8 @@ flow-finish:
 	$(STAGE) grt cts '' -- $(ORFS_LATE) do-5_1_grt
 	$(STAGE) route grt '$(TPS_ROUTE_INPUTS)' -- $(SUBMAKE) flow-detail-route
 	$(STAGE) eco route '$(TPS_ECO_INPUTS)' -- $(SUBMAKE) TPS_ECO_ROUTE=$(TPS_ECO_ROUTE) flow-eco
-	$(STAGE) final eco '$(TPS_FINAL_INPUTS)' -- $(SUBMAKE) flow-final
+	$(STAGE) ecohold eco '$(TPS_ECO_HOLD_INPUTS)' -- $(SUBMAKE) flow-eco-hold
+	$(STAGE) final ecohold '$(TPS_FINAL_INPUTS)' -- $(SUBMAKE) flow-final
 
 # fill, the final report and the GDS from the ECO's database (5_2_route)
 flow-final:
@@ -148,6 +150,15 @@ flow-eco:
 	    cp $(TPS_RESULTS)/5_2_route_eco_open.txt $(TPS_RESULTS)/5_2_route_eco_stopped.txt; \
 	  fi; \
 	fi
+	cp $(TPS_RESULTS)/5_2_route.odb $(TPS_RESULTS)/5_2_route_eco.odb
+
+# hold swaps on the ECO's database (5_2_route_eco to 5_2_route, flow/eco_hold.tcl): cells on paths under the
+# margin of hold slack move to a slower threshold flavour where their setup slack is over the floor
+TPS_ECO_HOLD_SWAP_MARGIN_PS = 2
+TPS_ECO_HOLD_SWAP_SETUP_PS = 100
+flow-eco-hold:
+	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_2_route_eco_hold \
+	  TPS_ECO_HOLD_SWAP_MARGIN_PS=$(TPS_ECO_HOLD_SWAP_MARGIN_PS) TPS_ECO_HOLD_SWAP_SETUP_PS=$(TPS_ECO_HOLD_SWAP_SETUP_PS)
 
 # slack and the worst paths into each unit after placement repair
 flow-report:
