@@ -273,15 +273,22 @@ Found in implementation
        guides.
      - high
      - ``flow/eco.tcl`` removes the wires of the nets on the pins named in
-       ``TPS_ECO_REROUTE_PINS``, and on a further DRT-1231 removes that
-       pin's net's wires and routes again (at most
-       ``TPS_ECO_ROUTE_RETRIES`` times). New, resized and moved cells keep
-       one free site on each side. A third stop on the same pin came with
-       its net's wires removed, so the flop's place decides, and the ECO
-       moves each cell named in ``TPS_ECO_SHIFT_INSTS`` two sites aside.
-     - ECO of run route-7 (third try, with the flop moved).
-     - passed the window where the others stopped; the route's end is in
-       runs/route-7.rst
+       ``TPS_ECO_REROUTE_PINS`` and moves each cell named in
+       ``TPS_ECO_SHIFT_INSTS`` two sites east, since a third stop on the
+       same pin came with its net's wires removed, so the flop's place
+       decides. New, resized and moved cells keep one free site on each
+       side, and the nets of cells within 1 um of them are routed again.
+       A DRT-1231 met in the route adds its pin, read from the router's
+       messages, to ``5_2_route_eco_access.txt``, and the flow runs the
+       route step again in a new session, which treats that pin as a named
+       one (at most ``TPS_ECO_ROUTE_RETRIES`` times). On route-12 the same
+       stop came twice more, on scan-enable pins of untouched flops 40 to
+       47 um from any moved cell, and a second route in the same session
+       after a stop found 20,608 violations at 60% of its first pass
+       against 610, so the router never runs twice in one session.
+     - ECO of run route-7 (third try, with the flop moved); route-12's ECO.
+     - route-7 passed the window where the others stopped (runs/route-7.rst);
+       route-12: see runs/route-12.rst
    * - I9
      - 19 register clock pins of the BIST clock were over the 60 ps clock
        slew at TT (74.4 ps worst, run route-6). The BIST clock's level-4
@@ -382,7 +389,7 @@ After release 1.0
 These rows come from legal traffic that a release handled against the
 interface document or missed the specification's limits with. Each failing
 case is a bench run that fails on that release: rows I15 to I17 on release
-1.0, row I19 on release 1.1. Rows I18 and I20 are flow faults.
+1.0, row I19 on release 1.1. Rows I18, I20 and I21 are flow faults.
 
 .. list-table::
    :header-rows: 1
@@ -489,4 +496,25 @@ case is a bench run that fails on that release: rows I15 to I17 on release
        (``TPS_ECO_SPLIT_LOADS``, ``TPS_ECO_SPLIT_BUFFER``), then routes the
        changed nets again.
      - Run route-12, its ECO and its whole sign-off run.
-     - see runs/route-12.rst
+     - passes: no slew or capacitance miss after the ECO, sign-off
+       ``electrical`` passes (25 of 25 items, whole run on route-12's final
+       database)
+   * - I21
+     - The tree's leaf ``clkbuf_4_11_0_bist_clk`` (run route-12) drove five
+       registers in two groups 117 um apart (four BIST result flops near
+       x = 81 um, ``u_bist.g_group[1].element[1]`` at x = 197 um) from
+       x = 138.9 um, the centre of their box, about 58 um from each. After
+       the swap pass four register clock pins were over 60 ps at the slow
+       corner, so the ECO's route step moved the buffer to the centre of its
+       sinks (x = 110 um, the tree's dummy load counted), which put the lone
+       register 88 um away: 95.8 ps at the typical corner against the specification's
+       60 ps, sign-off ``clocks`` failing. Moving one buffer cannot serve
+       sinks further apart than twice the reach.
+     - high
+     - Open: a leaf whose sinks lie in groups further apart than twice
+       ``TPS_CLOCK_LEAF_REACH_UM`` is to be split, each group behind a
+       buffer of its own, in the tree's post-step or the ECO, and the ECO's
+       centre move kept for leaves within that span. Not made or run.
+     - A layout with the split, its ECO and its whole sign-off run.
+     - open; route-12's whole run fails ``clocks`` on this pin
+       (runs/route-12.rst)

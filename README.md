@@ -12,8 +12,10 @@ scan. Release 1.1, commit 55beeb6, is signed off: on the final database of
 run route-11, `make signoff` at commit 8a14cb7 gives SIGNOFF PASS in its
 whole run, and the project's own scripts pass. Release 1.0 is commit dadc0f1
 (run route-9). The tree after release 1.1 mends a BIST start fault (review
-row I19) and is not signed off: its layout, run route-12, had reached the
-ECO's detailed route, with no result, at the commit that adds this text.
+row I19) and is not signed off: its layout, run route-12, ends in SIGNOFF
+FAIL on one register clock pin, 95.8 ps at the typical corner against 60 ps,
+in `make signoff` at commit ea1cf75; every other check and own script
+passes.
 
 ![routed layout, run route-11: signal wires by layer, macros at the north and south edges](runs/route-11.png)
 
@@ -31,7 +33,7 @@ PASS, 27 checks; runs/signoff.csv is its record), marked "sign-off"; the own
 scripts' figures come from the same final database. On the RTL after release
 1.1 (commit 0f7eb6f), `signoff run --only lock,design,bench,mutants,coverage`
 passes its five checks with the same bench, coverage and mutant figures as
-route-11's whole run.
+route-11's whole run, and so did route-12's whole run (runs/route-12.rst).
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -81,19 +83,23 @@ SIGNOFF PASS and exited 0 on route-11's build folder.
   start together (review row I19). A rise of `bist_start` that the block first
   samples up to one edge after the rise of `bist_done` belongs to the run that
   ends; a later one starts a whole run (doc/interface.rst). Bench run
-  `bistorder` checks every offset from 8 edges before to 16 after.
-- Flow: register clock leaves reaching a sink further than 25 um move to the
-  centre of their sinks; the ECO's route step runs unless only register clock
-  pins over 60 ps at the slow corner are open (`TPS_ECO_ROUTE=auto`), without
-  jemalloc, and splits the loads of a net with slew misses behind new buffers
-  (review row I20); route-12's DRT-1231 pin is named in `flow/eco.mk`.
-- Run route-12 (runs/route-12.rst), `make signoff` in a fresh clone, resumed
-  at the ECO after each flow change: placed -93.9 ps (-4.63 ps after the
-  flow's repair), global routing -10.68 ps with no overflow, detailed routing
-  clean; the ECO's swap pass left 34 slew misses on one net, and the route
-  step that splits it was in detailed routing, with no result, at the commit
-  that adds this text. Its final stages, views, own scripts and whole sign-off
-  run have not run.
+  `bistorder` checks every offset from 8 edges before to 16 after; it passes
+  on the RTL and, in sign-off's gate-level runs, on route-12's final netlist.
+- Flow: the ECO's route step runs unless only register clock pins over 60 ps
+  at the slow corner are open (`TPS_ECO_ROUTE=auto`), splits the loads of a
+  net with slew misses behind new buffers (review row I20), and meets a
+  DRT-1231 stop by running again in a new session with that pin's cell moved
+  (review row I8); a stage after the ECO (`ecohold`, `flow/eco_hold.tcl`)
+  swaps cells on paths under 2 ps of hold slack to a slower threshold flavour.
+- Run route-12 (runs/route-12.rst), `make signoff` at ea1cf75, from an empty
+  build folder in a fresh clone to the ECO and resumed there after each flow
+  change. Whole sign-off run: 26 checks pass and `clocks` fails. Setup
+  +6.59 ps at SS, hold +5.9 ps at FF, no slew or capacitance miss, DRC 0, LVS
+  and the gate-level runs pass; the views, check_clocks, check_layout,
+  scan_shift and check_idle_power pass. The failing pin,
+  `u_bist.g_group[1].element[1]`, hangs on a BIST clock leaf whose sinks sit
+  in two groups 117 um apart; the ECO moved the leaf buffer to the centre of
+  its sinks, 88 um from that register (review row I21).
 
 ## Closed and open
 
@@ -116,9 +122,11 @@ listed below.
 
 Open:
 
-- The layout of the RTL after release 1.1: run route-12 is not finished and
-  nothing of it is signed off. `make signoff` resumes a kept build folder at
-  the ECO; from an empty one it runs the whole flow.
+- The layout of the RTL after release 1.1: route-12's whole sign-off run
+  fails `clocks` on one register clock pin (95.8 ps at TT against 60 ps).
+  The mend is to split a clock leaf whose sinks lie in groups further apart
+  than twice the leaf reach, in the tree's post-step or the ECO, instead of
+  moving its buffer (review row I21); it has not been made or run.
 - On release 1.1's layout the worst register clock slew is 59.6 ps at the
   typical corner against the specification's 60 ps (0.4 ps of margin).
 - The placed worst setup slack misses the plan's -51 ps bar before repair:
@@ -126,20 +134,25 @@ Open:
   route-9 read -60.9 ps). The worst placed path runs through the whitening
   solve unit's carry chain, whose RTL did not change; the flow's repairs close
   it.
-- The ECO's route step, which route-12 needed for one net's slew misses, has
-  stopped in three ways on this block: signal 11 in the router's design read
-  on route-11, signal 11 in jemalloc's free on route-12 (it now runs without
-  jemalloc), and DRT-1231 on untouched scan-enable pins (route-6 and
-  route-12), for which the flop and net are named ahead in `flow/eco.mk`; its
-  retry cannot read the pin from the router's error. A database other than
-  route-12's may stop it on another pin. Review rows I18 and I20.
+- The ECO's route step has stopped in three ways on this block: signal 11
+  in the router's design read (route-11), signal 11 in jemalloc's free
+  (route-12; it now runs without jemalloc), and DRT-1231 on untouched
+  scan-enable pins (route-6 and twice on route-12). Each DRT-1231 now costs a
+  new session of the step, about 1 h 40 min on route-12, and the two
+  route-12 pins are named ahead in `flow/eco.mk`. Review rows I8, I18, I20.
+- `flow/eco_hold.tcl` reports setup after its swaps from the same session,
+  which read -5,155.59 ps on route-12 where a new session on the written
+  database read +6.59 ps; the stage acts on hold slack only, and the final
+  report and sign-off judge setup.
 - From an empty build folder the flow takes 3 to 5 h to GDS and a whole
   sign-off run about 55 min to 2 h 40 min. The stages keep stamps of their
   inputs and command lines (`scripts/stage.sh`), so a kept build folder
   resumes at the first stage whose inputs changed; an edit of a recipe in
   `flow/flow.mk` alone reruns nothing.
 - Detailed routing peaks at 40 to 49 GB at 8 threads (route-11 and route-12),
-  so a rebuild needs the swap step's file on a 47 GB machine.
+  so a rebuild needs the swap step's file on a 47 GB machine; the ECO's route
+  step, with the system's allocator, peaked at 47.2 GB with up to 27 GB of
+  swap in use on route-12.
 - The bench is built for 4 lanes, so the refresh and report figures at 6
   lanes were not measured; a probe with a 6-lane copy of the bench ran only
   `bistorder` (runs/route-12.rst).
@@ -194,7 +207,7 @@ says so in its log. CI never routes.
 | `make cases` | regenerates tests/cases from the model |
 | `make -f flow/flow.mk flow-place` | synthesis, floorplan and placement into build/flow, each stage skipped when the stamp of its inputs matches (`scripts/stage.sh`) |
 | `make cell-count` | cell count by unit into runs/cell_count.md |
-| `make -f flow/flow.mk flow-finish TPS_WORK=...` | clock tree, global routing with repair, detailed routing (8 threads, with the swap step), the post-route ECO (`flow-eco`: extraction in its own session, SLVT swaps of failing setup paths and slew drivers, and what stays open printed; then, unless nothing is open or only register clock pins over 60 ps at the slow corner (`TPS_ECO_ROUTE=auto`; 1 always, 0 never), port buffers, clock-leaf moves, sizing and buffering with an incremental route; settings in flow/eco.mk), then `flow-final`: fill, final report and GDS; stamped stages as above |
+| `make -f flow/flow.mk flow-finish TPS_WORK=...` | clock tree, global routing with repair, detailed routing (8 threads, with the swap step), the post-route ECO (`flow-eco`: extraction in its own session, SLVT swaps of failing setup paths and slew drivers, and what stays open printed; then, unless nothing is open or only register clock pins over 60 ps at the slow corner (`TPS_ECO_ROUTE=auto`; 1 always, 0 never), port buffers, clock-leaf moves, sizing and buffering with an incremental route; settings in flow/eco.mk), then the hold swaps (`flow-eco-hold`, `flow/eco_hold.tcl`), then `flow-final`: fill, final report and GDS; stamped stages as above |
 | `make signoff` | the level from a clean checkout to GDS with the ECO, then `signoff run --record` as soon as the final database exists, with the views and the own checks beside it (outside CI); it fails unless every own check passes and the run ends in SIGNOFF PASS |
 | `signoff run signoff/tps.toml --release --out build/signoff/release` | the release bars on the final database: every check, nothing pending (outside CI) |
 | `make views` | hand-off views into build/views (GDS, abstract LEF, Liberty for each corner in a session of its own, the netlist with and without physical cells, SPEF, the SDC of each mode), read back by `scripts/check_views.sh`; `tests/views/bad_inputs.sh build/views` shows that check failing on broken copies |
