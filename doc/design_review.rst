@@ -511,10 +511,17 @@ case is a bench run that fails on that release: rows I15 to I17 on release
        60 ps, sign-off ``clocks`` failing. Moving one buffer cannot serve
        sinks further apart than twice the reach.
      - high
-     - Open: a leaf whose sinks lie in groups further apart than twice
-       ``TPS_CLOCK_LEAF_REACH_UM`` is to be split, each group behind a
-       buffer of its own, in the tree's post-step or the ECO, and the ECO's
-       centre move kept for leaves within that span. Not made or run.
-     - A layout with the split, its ECO and its whole sign-off run.
-     - open; route-12's whole run fails ``clocks`` on this pin
-       (runs/route-12.rst)
+     - The ECO's route step moves a leaf buffer to the centre of its
+       sinks' box only when every sink then lies within
+       ``TPS_CLOCK_LEAF_REACH_UM``, dummy loads not counted. Otherwise it
+       cuts the sinks at the widest gap along the longer side of their box,
+       moves the buffer to the larger group and drives the other from a new
+       buffer of the same master on the same input net, so that both keep
+       the leaf's insertion delay. The tree's post-step still moves a leaf
+       to the centre of its box, and is not changed.
+     - A probe on route-12's swapped database, with no routing, ran the
+       split; then a layout with it, its ECO and its whole sign-off run.
+     - probe: the buffer moved to the four result flops (reach 2.3 um), and
+       ``tps_eco_leaf_split_0`` took the lone register (estimated clock
+       slew 21.4 ps at SS); the flow has not run it, and route-12's whole
+       run fails ``clocks`` on this pin (runs/route-12.rst)

@@ -181,7 +181,48 @@ if {$eco_route} {
       dict set leaves [get_full_name $inst] [get_full_name $net]
     }
   }
+  # A leaf whose sinks all lie within TPS_CLOCK_LEAF_REACH_UM of the centre of their box has its buffer moved
+  # there, with the tree's dummy loads (cells whose outputs drive nothing), which are not counted as sinks. A
+  # leaf whose sinks spread further is split: its sinks are cut at the widest gap along the longer side of
+  # their box, the buffer and its dummy loads move to the centre of the larger group, and a new buffer of the
+  # same master, driven from the same net, takes the other group at its centre, so that both groups keep the
+  # leaf's insertion delay. Route-12's route step moved ``clkbuf_4_11_0_bist_clk``, whose five registers lay in
+  # two groups 117 um apart, to the mean of its loads, 88 um from one register: 95.8 ps at TT against the
+  # specification's 60 ps, sign-off ``clocks`` failing (review row I21).
+  proc eco_dummy_load {inst} {
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      return 0
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        return 0
+      }
+    }
+    return 1
+  }
+  proc eco_centre {points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+  }
+  proc eco_reach {points centre} {
+    lassign $centre cx cy
+    set reach 0
+    foreach point $points {
+      set reach [expr {max($reach, abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy))}]
+    }
+    return $reach
+  }
+  proc eco_place_at {inst centre} {
+    lassign $centre x y
+    set master [$inst getMaster]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  }
+  set leaf_reach [expr {round($::env(TPS_CLOCK_LEAF_REACH_UM) * [$block getDbUnitsPerMicron])}]
   set moved_leaves 0
+  set split_leaves 0
   dict for {inst_name net_name} $leaves {
     set inst [$block findInst $inst_name]
     set net [$block findNet $net_name]
@@ -189,25 +230,98 @@ if {$eco_route} {
       utl::warn FLW 944 "clock slew miss behind $inst_name, which is no buffer, left as it is"
       continue
     }
-    set sx 0
-    set sy 0
-    set sinks 0
+    # sinks as {x y iterm}, at the centre of each load
+    set sinks {}
+    set dummies {}
     foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        lassign [[$iterm getInst] getLocation] x y
-        incr sx $x
-        incr sy $y
-        incr sinks
+      if {[$iterm isOutputSignal]} {
+        continue
       }
+      set load [$iterm getInst]
+      if {[eco_dummy_load $load]} {
+        lappend dummies $load
+        continue
+      }
+      set box [$load getBBox]
+      lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+    if {![llength $sinks]} {
+      continue
     }
     lassign [$inst getLocation] x0 y0
-    set x [expr {$sx / $sinks}]
-    set y [expr {$sy / $sinks}]
-    puts "tps eco: clock leaf $inst_name ($sinks sinks) moves from [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] um to [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
-    $inst setPlacementStatus PLACED
-    $inst setLocation $x $y
-    incr moved_leaves
+    set centre [eco_centre $sinks]
+    if {[llength $sinks] < 2 || [eco_reach $sinks $centre] <= $leaf_reach} {
+      eco_place_at $inst $centre
+      foreach dummy $dummies {
+        eco_place_at $dummy $centre
+      }
+      puts [format "tps eco: clock leaf %s (%d sinks) moves from %.3f %.3f um to the centre of its sinks, %.3f %.3f um, reaching %.1f um" \
+        $inst_name [llength $sinks] [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] [expr {[lindex $centre 0] / 1000.0}] \
+        [expr {[lindex $centre 1] / 1000.0}] [expr {[eco_reach $sinks $centre] / 1000.0}]]
+      incr moved_leaves
+      continue
+    }
+    # the cut at the widest gap along the longer side of the sinks' box
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set cut 1
+    set gap -1
+    for {set i 1} {$i < [llength $sinks]} {incr i} {
+      set step [expr {[lindex $sinks $i $axis] - [lindex $sinks [expr {$i - 1}] $axis]}]
+      if {$step > $gap} {
+        set gap $step
+        set cut $i
+      }
+    }
+    set low [lrange $sinks 0 [expr {$cut - 1}]]
+    set high [lrange $sinks $cut end]
+    if {[llength $low] >= [llength $high]} {
+      set keep $low
+      set take $high
+    } else {
+      set keep $high
+      set take $low
+    }
+    set keep_centre [eco_centre $keep]
+    set take_centre [eco_centre $take]
+    eco_place_at $inst $keep_centre
+    foreach dummy $dummies {
+      eco_place_at $dummy $keep_centre
+    }
+    set input [$inst findITerm A]
+    set parent [$input getNet]
+    if {$parent eq "NULL"} {
+      utl::error FLW 952 "clock leaf $inst_name has no input net"
+    }
+    set name tps_eco_leaf_split_$split_leaves
+    set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+    set leaf [odb::dbNet_create $block $name]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $leaf
+    foreach sink $take {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    eco_place_at $buffer $take_centre
+    puts [format "tps eco: clock leaf %s (%d sinks) split: %d sinks stay, the buffer moving from %.3f %.3f um to %.3f %.3f um and reaching %.1f um; %d go to %s at %.3f %.3f um, reaching %.1f um" \
+      $inst_name [llength $sinks] [llength $keep] [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] \
+      [expr {[lindex $keep_centre 0] / 1000.0}] [expr {[lindex $keep_centre 1] / 1000.0}] \
+      [expr {[eco_reach $keep $keep_centre] / 1000.0}] [llength $take] $name \
+      [expr {[lindex $take_centre 0] / 1000.0}] [expr {[lindex $take_centre 1] / 1000.0}] \
+      [expr {[eco_reach $take $take_centre] / 1000.0}]]
+    foreach group [list $keep $take] centre [list $keep_centre $take_centre] {
+      if {[eco_reach $group $centre] > $leaf_reach} {
+        utl::warn FLW 953 "a group of clock leaf $inst_name still reaches [expr {[eco_reach $group $centre] / 1000.0}] um after the split"
+      }
+    }
+    incr split_leaves
   }
+  puts "tps eco: $split_leaves clock leaves split"
   puts "tps eco: $moved_leaves clock leaf drivers moved"
 
   # loads of a net with slew misses split behind new buffers

@@ -293,3 +293,18 @@ The layout picture, ``runs/route-12.png``, is the final report's routing
 view of route-12's final database, cut down to 640 pixels.
 
 Route-12 is not signed off, and release 1.1 stays the signed-off release.
+
+After the run
+-------------
+
+The ECO's route step now splits a clock leaf whose sinks cannot all lie
+within the leaf reach of one buffer (review row I21). A probe, with no
+routing, ran the new code on the swapped database, using
+``clkbuf_4_11_0_bist_clk`` as the leaf::
+
+    tps eco: clock leaf clkbuf_4_11_0_bist_clk (5 sinks) split: 4 sinks stay, the buffer moving from 138.888 84.780 um to 82.296 89.100 um and reaching 2.3 um; 1 go to tps_eco_leaf_split_0 at 197.937 78.705 um, reaching 0.0 um
+
+The lone register's estimated clock slew at the slow corner was 21.4 ps. The
+probe does not stand for a layout. With this build folder kept,
+``make signoff`` at the commit that adds the split reruns the ECO, the hold
+swaps, the final stages and the whole sign-off run.

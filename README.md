@@ -124,9 +124,12 @@ Open:
 
 - The layout of the RTL after release 1.1: route-12's whole sign-off run
   fails `clocks` on one register clock pin (95.8 ps at TT against 60 ps).
-  The mend is to split a clock leaf whose sinks lie in groups further apart
-  than twice the leaf reach, in the tree's post-step or the ECO, instead of
-  moving its buffer (review row I21); it has not been made or run.
+  The ECO's route step now splits a clock leaf whose sinks cannot all lie
+  within the leaf reach of one buffer instead of moving its buffer (review
+  row I21). A probe ran the split on route-12's swapped database without
+  routing it; no layout with it has been routed or signed off. With
+  route-12's build folder kept, `make signoff` reruns the ECO, the hold
+  swaps, the final stages and the whole sign-off run, about 3 h 20 min.
 - On release 1.1's layout the worst register clock slew is 59.6 ps at the
   typical corner against the specification's 60 ps (0.4 ps of margin).
 - The placed worst setup slack misses the plan's -51 ps bar before repair:
