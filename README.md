@@ -91,6 +91,9 @@ SIGNOFF PASS and exited 0 on route-11's build folder.
   DRT-1231 stop by running again in a new session with that pin's cell moved
   (review row I8); a stage after the ECO (`ecohold`, `flow/eco_hold.tcl`)
   swaps cells on paths under 2 ps of hold slack to a slower threshold flavour.
+  Since route-12's run, the route step splits a clock leaf whose sinks
+  cannot all lie within the leaf reach of one buffer (review row I21); no
+  layout has been routed with it.
 - Run route-12 (runs/route-12.rst), `make signoff` at ea1cf75, from an empty
   build folder in a fresh clone to the ECO and resumed there after each flow
   change. Whole sign-off run: 26 checks pass and `clocks` fails. Setup
