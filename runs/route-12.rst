@@ -308,3 +308,9 @@ The lone register's estimated clock slew at the slow corner was 21.4 ps. The
 probe does not stand for a layout. With this build folder kept,
 ``make signoff`` at the commit that adds the split reruns the ECO, the hold
 swaps, the final stages and the whole sign-off run.
+
+``make signoff`` at b7d63f6 started at 16:12 in the same clone and resumed at
+the ECO. The swap pass gave the same figures as before. The route step split
+the leaf as the probe had done, put in the 4 slew-split buffers, and began
+to route 844 nets (606 of them neighbour nets) at 16:28. At the commit that
+adds this text it was still in detailed routing, with no result.
