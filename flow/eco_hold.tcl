@@ -21,11 +21,16 @@ foreach corner $::env(CORNERS) {
 set margin $::env(TPS_ECO_HOLD_SWAP_MARGIN_PS)
 set setup_floor $::env(TPS_ECO_HOLD_SWAP_SETUP_PS)
 
-proc hold_report {label} {
+# Setup is reported before the swaps only: after a swap of a flop, the same session read -5,155.59 ps of setup
+# on route-12, where a new session on the written database read +6.59 ps, the figure before the swaps. The
+# final report and sign-off judge setup.
+proc hold_report {label {setup 1}} {
   puts "tps eco hold: $label"
-  report_worst_slack -max -digits 2
+  if {$setup} {
+    report_worst_slack -max -digits 2
+    report_tns -digits 1
+  }
   report_worst_slack -min -digits 2
-  report_tns -digits 1
 }
 
 # the instances on each path under the margin, launching flop first, capturing flop left out; names are
@@ -100,7 +105,7 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 puts "tps eco hold: $swapped cells swapped to a slower threshold flavour"
-hold_report "after hold swaps, extracted wires"
+hold_report "after hold swaps, extracted wires (hold only)" 0
 set left [llength [hold_paths 0]]
 if {$left} {
   puts "tps eco hold: $left hold misses left open for sign-off to judge"

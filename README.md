@@ -146,10 +146,11 @@ Open:
   scan-enable pins (route-6 and twice on route-12). Each DRT-1231 now costs a
   new session of the step, about 1 h 40 min on route-12, and the two
   route-12 pins are named ahead in `flow/eco.mk`. Review rows I8, I18, I20.
-- `flow/eco_hold.tcl` reports setup after its swaps from the same session,
-  which read -5,155.59 ps on route-12 where a new session on the written
-  database read +6.59 ps; the stage acts on hold slack only, and the final
-  report and sign-off judge setup.
+- After a swap of a flop, the same session's setup figure is wrong
+  (-5,155.59 ps on route-12, where a new session on the written database
+  read +6.59 ps), so `flow/eco_hold.tcl` reports hold only after its swaps;
+  the final report and sign-off judge setup. The cause in the timer is not
+  known.
 - From an empty build folder the flow takes 3 to 5 h to GDS and a whole
   sign-off run about 55 min to 2 h 40 min. The stages keep stamps of their
   inputs and command lines (`scripts/stage.sh`), so a kept build folder
