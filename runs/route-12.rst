@@ -314,3 +314,9 @@ the ECO. The swap pass gave the same figures as before. The route step split
 the leaf as the probe had done, put in the 4 slew-split buffers, and began
 to route 844 nets (606 of them neighbour nets) at 16:28. At the commit that
 adds this text it was still in detailed routing, with no result.
+
+That run ended with the session, still in the ECO's detailed routing (its
+first optimization pass at 20% at 17:23, after 1,528 violations in the
+initial pass, no DRT-1231), and its build folder did not survive to the next
+session. Route-12 has no result with the split; run route-13
+(runs/route-13.rst) lays out the same RTL with it from an empty build folder.

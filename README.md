@@ -8,14 +8,18 @@ factors, reduced to 4x4 Gram matrices averaged over the PRBs received, and
 scored against every rank-1 and rank-2 TPMI. The best TPMI per subband and
 wideband goes to the uplink scheduler. The block is flat in ASAP7 at
 983.04 MHz with 4 accumulation lanes and 15 SRAM macros, memory BIST and
-scan. Release 1.1, commit 55beeb6, is signed off: on the final database of
-run route-11, `make signoff` at commit 8a14cb7 gives SIGNOFF PASS in its
-whole run, and the project's own scripts pass. Release 1.0 is commit dadc0f1
-(run route-9). The tree after release 1.1 mends a BIST start fault (review
-row I19) and is not signed off: its layout, run route-12, ends in SIGNOFF
-FAIL on one register clock pin, 95.8 ps at the typical corner against 60 ps,
-in `make signoff` at commit ea1cf75; every other check and own script
-passes.
+scan.
+
+The current RTL is not signed off. The last finished and signed-off layout
+is run route-11 of release 1.1: commit 55beeb6, at which `make signoff` at
+commit 8a14cb7 gives SIGNOFF PASS in its whole run and the project's own
+scripts pass. Release 1.1 has a fault in its BIST start handshake (review
+row I19): a rise of `bist_start` that the block first samples one edge after
+`bist_done` rises makes `bist_done` fall and never rise again, while
+`in_ready` rises and words are taken. The current RTL mends it, and the
+bench run `bistorder` fails on release 1.1 and passes on the current RTL,
+but no layout of the current RTL has passed sign-off (see Open). Release 1.0
+is commit dadc0f1 (run route-9).
 
 ![routed layout, run route-11: signal wires by layer, macros at the north and south edges](runs/route-11.png)
 
@@ -30,10 +34,9 @@ run route-11 (runs/route-11.rst), `make signoff` in a fresh clone with an
 empty build folder, synthesis to detailed routing at commit b0ff65c and the
 rest at commit 8a14cb7. Sign-off figures come from that whole run (SIGNOFF
 PASS, 27 checks; runs/signoff.csv is its record), marked "sign-off"; the own
-scripts' figures come from the same final database. On the RTL after release
-1.1 (commit 0f7eb6f), `signoff run --only lock,design,bench,mutants,coverage`
-passes its five checks with the same bench, coverage and mutant figures as
-route-11's whole run, and so did route-12's whole run (runs/route-12.rst).
+scripts' figures come from the same final database. On the current RTL,
+`signoff run --only lock,design,bench,mutants,coverage` passes its five
+checks with the same bench, coverage and mutant figures.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -72,37 +75,11 @@ SIGNOFF PASS and exited 0 on route-11's build folder.
   corners, both netlists and the GDS agree on all 313 signal pins, and every
   port budget of every corner is met (narrowest: fast output hold, 78.0 ps of
   margin).
-- Scripts of ECOs that a layout does not use stay in the tree outside the
-  build and CI: route-6's DRT-1231 pin patch is `eco/route-6.mk`, which runs
-  at commit 6ad5e74, where `flow/eco.mk` carries it.
+- Release 1.1 has the BIST start fault of review row I19 (above).
 
-## After release 1.1
-
-- The BIST controller becomes idle one edge after its request falls, on the
-  edge at which the ingress leaves its hold, so the two take or ignore every
-  start together (review row I19). A rise of `bist_start` that the block first
-  samples up to one edge after the rise of `bist_done` belongs to the run that
-  ends; a later one starts a whole run (doc/interface.rst). Bench run
-  `bistorder` checks every offset from 8 edges before to 16 after; it passes
-  on the RTL and, in sign-off's gate-level runs, on route-12's final netlist.
-- Flow: the ECO's route step runs unless only register clock pins over 60 ps
-  at the slow corner are open (`TPS_ECO_ROUTE=auto`), splits the loads of a
-  net with slew misses behind new buffers (review row I20), and meets a
-  DRT-1231 stop by running again in a new session with that pin's cell moved
-  (review row I8); a stage after the ECO (`ecohold`, `flow/eco_hold.tcl`)
-  swaps cells on paths under 2 ps of hold slack to a slower threshold flavour.
-  Since route-12's run, the route step splits a clock leaf whose sinks
-  cannot all lie within the leaf reach of one buffer (review row I21); no
-  layout has been routed with it.
-- Run route-12 (runs/route-12.rst), `make signoff` at ea1cf75, from an empty
-  build folder in a fresh clone to the ECO and resumed there after each flow
-  change. Whole sign-off run: 26 checks pass and `clocks` fails. Setup
-  +6.59 ps at SS, hold +5.9 ps at FF, no slew or capacitance miss, DRC 0, LVS
-  and the gate-level runs pass; the views, check_clocks, check_layout,
-  scan_shift and check_idle_power pass. The failing pin,
-  `u_bist.g_group[1].element[1]`, hangs on a BIST clock leaf whose sinks sit
-  in two groups 117 um apart; the ECO moved the leaf buffer to the centre of
-  its sinks, 88 um from that register (review row I21).
+Scripts of ECOs that a layout does not use stay in the tree outside the build
+and CI: route-6's DRT-1231 pin patch is `eco/route-6.mk`, which runs at commit
+6ad5e74, where `flow/eco.mk` carries it.
 
 ## Closed and open
 
@@ -115,54 +92,42 @@ in this checkout.
 
 Closed: the specification, interface, integration notes and review table;
 the bit-exact model with its float reference and width study; the full RTL
-at full size at its frozen outline; the testbench, whose twelve runs pass
-against the model's cases on the RTL, and its gate-level runs on the final
-netlist; the four-state run and the random power-up runs; the unit benches
-and the BIST fault bench; the clock tree with the macros on the register
-tree and the scan chains stitched again in leaf order; the own scripts on
-route-11's final database; every row of doc/design_review.rst but those
-listed below.
+at full size at its frozen outline, with the BIST start mend (review row
+I19); the testbench, whose runs pass against the model's cases on the
+current RTL; the four-state run and the random power-up runs; the unit
+benches and the BIST fault bench; the clock tree with the macros on the
+register tree and the scan chains stitched again in leaf order; release
+1.1's layout and its own scripts; every row of doc/design_review.rst but
+those listed below.
 
 Open:
 
-- The layout of the RTL after release 1.1: route-12's whole sign-off run
-  fails `clocks` on one register clock pin (95.8 ps at TT against 60 ps).
-  The ECO's route step now splits a clock leaf whose sinks cannot all lie
-  within the leaf reach of one buffer instead of moving its buffer (review
-  row I21). A probe ran the split on route-12's swapped database without
-  routing it; no layout with it has been routed or signed off. With
-  route-12's build folder kept, `make signoff` reruns the ECO, the hold
-  swaps, the final stages and the whole sign-off run, about 3 h 20 min.
+- Review row I19, release 1.1's BIST start fault: the current RTL mends it,
+  and its layout is not signed off. Run route-12 (runs/route-12.rst), at
+  commit ea1cf75, ends in SIGNOFF FAIL: `clocks` fails on one register clock
+  pin, `u_bist.g_group[1].element[1]`, at 95.8 ps at the typical corner
+  against 60 ps (review row I21), and every other check and own script
+  passes. Run route-13 (runs/route-13.rst), `make signoff` from an empty
+  build folder at commit aa2adf4, whose ECO splits that clock leaf, has not
+  finished.
+- Review row I21: the tree's post-step still moves a leaf buffer to the
+  centre of its sinks' box, however far apart they lie; only the ECO's
+  route step splits such a leaf.
 - On release 1.1's layout the worst register clock slew is 59.6 ps at the
   typical corner against the specification's 60 ps (0.4 ps of margin).
-- The placed worst setup slack misses the plan's -51 ps bar before repair:
-  -93.9 ps on route-12 (route-11 met it at -26.4 ps with the same placement flow;
-  route-9 read -60.9 ps). The worst placed path runs through the whitening
-  solve unit's carry chain, whose RTL did not change; the flow's repairs close
-  it.
-- The ECO's route step has stopped in three ways on this block: signal 11
-  in the router's design read (route-11), signal 11 in jemalloc's free
-  (route-12; it now runs without jemalloc), and DRT-1231 on untouched
-  scan-enable pins (route-6 and twice on route-12). Each DRT-1231 now costs a
-  new session of the step, about 1 h 40 min on route-12, and the two
-  route-12 pins are named ahead in `flow/eco.mk`. Review rows I8, I18, I20.
-- After a swap of a flop, the same session's setup figure is wrong
-  (-5,155.59 ps on route-12, where a new session on the written database
-  read +6.59 ps), so `flow/eco_hold.tcl` reports hold only after its swaps;
-  the final report and sign-off judge setup. The cause in the timer is not
-  known.
+- The placed worst setup slack misses the plan's -51 ps bar before repair on
+  the current RTL (-93.9 ps on route-12); the flow's repairs close it.
+- The ECO's route step can stop with DRT-1231 on scan-enable pins of
+  untouched flops (review row I8); each stop costs a new session of the
+  step, about 1 h 40 min. After a flop swap the same session's setup figure
+  is wrong, so `flow/eco_hold.tcl` reports hold only; the final report and
+  sign-off judge setup. The timer's cause is not known.
 - From an empty build folder the flow takes 3 to 5 h to GDS and a whole
-  sign-off run about 55 min to 2 h 40 min. The stages keep stamps of their
-  inputs and command lines (`scripts/stage.sh`), so a kept build folder
-  resumes at the first stage whose inputs changed; an edit of a recipe in
-  `flow/flow.mk` alone reruns nothing.
-- Detailed routing peaks at 40 to 49 GB at 8 threads (route-11 and route-12),
-  so a rebuild needs the swap step's file on a 47 GB machine; the ECO's route
-  step, with the system's allocator, peaked at 47.2 GB with up to 27 GB of
-  swap in use on route-12.
+  sign-off run about 55 min to 2 h 40 min; detailed routing peaks at 40 to
+  49 GB at 8 threads and the ECO's route step about 74 GB with swap, so a rebuild needs
+  swap on a 47 GB machine (`scripts/ensure_swap.sh`).
 - The bench is built for 4 lanes, so the refresh and report figures at 6
-  lanes were not measured; a probe with a 6-lane copy of the bench ran only
-  `bistorder` (runs/route-12.rst).
+  lanes were not measured.
 - The release run (`signoff run --release`) was not run for release 1.1;
   `make signoff` runs the whole run, which has no release-only entries.
 - Weaknesses: two mutants survive that change no output (doc/verification.rst);
