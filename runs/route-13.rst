@@ -13,3 +13,40 @@ inputs and thread count as route-12's.
 commit aa2adf4 under /var/cache, with an empty build folder of its own, at
 the flow's 8 threads, on a machine of 47 GB of memory with a 40 GB swap file
 added before the run.
+
+Flow to the ECO
+---------------
+
+Every stage up to the ECO's swap pass gave route-12's figures (the stages
+ran from the same inputs at the same thread count):
+
+=============================== ===========================
+stage                           route-13 (and route-12)
+=============================== ===========================
+synthesis                       171,388 cells, 6 min 21 s
+placement, before repair        WNS -93.92 ps
+placement, after repair         WNS -4.63 ps, TNS -41.1 ps
+global routing report           WNS -10.68 ps, TNS -130.32 ps,
+                                1,453 hold buffers, overflow 0
+detailed routing                0 violations after the 4th
+                                optimization pass (56,702,
+                                6,811, 4,443, 136, 0)
+ECO swap pass                   setup -8.7 ps before, +4.7 ps
+                                after 28 SLVT swaps; hold
+                                +6.2 ps; open: slew 34 (net46641),
+                                register clock pins over 60 ps
+                                at SS 4
+=============================== ===========================
+
+This machine is slower than route-12's: the tree took 31 min, global routing
+with its repair 62 min and detailed routing 1 h 40 min at 8 threads (route-12:
+1 h 18 min), with a peak of 47.8 GB (jemalloc) and up to 3 GB in swap.
+
+The ECO's route step (``5_2_route_eco.log``) split the BIST clock leaf as the
+probe on route-12's database had done::
+
+    tps eco: clock leaf clkbuf_4_11_0_bist_clk (5 sinks) split: 4 sinks stay, the buffer moving from 138.888 84.780 um to 82.296 89.100 um and reaching 2.3 um; 1 go to tps_eco_leaf_split_0 at 197.937 78.705 um, reaching 0.0 um
+
+It put 4 buffers in front of the 104 loads of ``net46641``, moved the two
+flops named in ``flow/eco.mk`` two sites east, and began detailed routing of
+844 nets (606 of them neighbour nets) at 02:50.
