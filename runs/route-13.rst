@@ -23,7 +23,7 @@ ran from the same inputs at the same thread count):
 =============================== ===========================
 stage                           route-13 (and route-12)
 =============================== ===========================
-synthesis                       171,388 cells, 6 min 21 s
+synthesis                       171,388 cells
 placement, before repair        WNS -93.92 ps
 placement, after repair         WNS -4.63 ps, TNS -41.1 ps
 global routing report           WNS -10.68 ps, TNS -130.32 ps,
