@@ -50,3 +50,32 @@ probe on route-12's database had done::
 It put 4 buffers in front of the 104 loads of ``net46641``, moved the two
 flops named in ``flow/eco.mk`` two sites east, and began detailed routing of
 844 nets (606 of them neighbour nets) at 02:50.
+
+The router's memory reached 46 GB, and up to 27 GB of swap were in use:
+the route step runs with the system's allocator (review row I18), and at
+times the router ran at under one core with the kernel's swap daemon busy.
+Its first pass passed the window where route-12's stops came, with no stop
+(1,979 violations in 29 min), and its first optimization pass left 257 (30
+min). At 03:49, in its second optimization pass, the router stopped with
+DRT-1231 on a third scan-enable pin of an untouched flop::
+
+    [ERROR DRT-1231] Pin u_score.result_word\[16\]$_SDFFCE_PP0P_/SE does not have access point
+    flow-eco: the route step stopped with DRT-1231 on u_score.result_word[16]$_SDFFCE_PP0P_/SE; it runs again (try 1 of 3)
+
+The first try's log is ``5_2_route_eco_try1.log``. The flow ran the route
+step again in a new session, which moved that flop two sites east (from
+x = 208.386 um) beside the two named in ``flow/eco.mk`` and began to route
+910 nets (667 of them neighbour nets) at about 04:05.
+
+At the commit that adds this text the second try was in its first pass. On
+this machine it needs about 1 h 30 min more if it does not stop, then come
+the hold swaps and the final stages (about 30 min) and the whole sign-off run
+(1 h 15 min on route-12's machine), so the run cannot reach its verdict
+before the session ends. If the build folder survives, ``make signoff`` in
+the clone resumes at the first stage without a stamp: at the ECO if the
+second try did not finish, else at the hold swaps.
+
+From an empty build folder on this machine, ``make signoff`` takes about
+3 h 55 min to the ECO; with the ECO's route step (about 1 h 30 min a try)
+and the whole sign-off run it takes longer than a session of 8 h, and each
+DRT-1231 stop adds a try. The flow was not changed during the run.
