@@ -286,9 +286,12 @@ Found in implementation
        47 um from any moved cell, and a second route in the same session
        after a stop found 20,608 violations at 60% of its first pass
        against 610, so the router never runs twice in one session.
-     - ECO of run route-7 (third try, with the flop moved); route-12's ECO.
+     - ECO of run route-7 (third try, with the flop moved); the ECOs of
+       route-12 and route-13.
      - route-7 passed the window where the others stopped (runs/route-7.rst);
-       route-12: see runs/route-12.rst
+       route-12: see runs/route-12.rst; route-13 stopped once more, in its
+       second optimization pass, on ``u_score.result_word[16]``'s
+       scan-enable pin, and the flow ran the step again (runs/route-13.rst)
    * - I9
      - 19 register clock pins of the BIST clock were over the 60 ps clock
        slew at TT (74.4 ps worst, run route-6). The BIST clock's level-4
