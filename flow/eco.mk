@@ -16,8 +16,11 @@ export TPS_ECO_SPLIT_BUFFER = BUFx12_ASAP7_75t_L
 # in the route is added to 5_2_route_eco_access.txt and the route step runs again in a new session, up to
 # TPS_ECO_ROUTE_RETRIES times (flow/flow.mk).
 # Route-12's ECO route stopped with DRT-1231 on the scan-enable pins of these two flops, 47 and about 40 um from
-# the nearest cell the ECO changed, as route-6's did on u_ingress.queue_head[77] (eco/route-6.mk).
-export TPS_ECO_REROUTE_PINS = g_lane[0].u_lane.imag_real_low_high[6]$$_DFF_P_/SE u_whiten.ue_recip[2]$$_DFFE_PP_/SE
-export TPS_ECO_SHIFT_INSTS = g_lane[0].u_lane.imag_real_low_high[6]$$_DFF_P_ u_whiten.ue_recip[2]$$_DFFE_PP_
+# the nearest cell the ECO changed, as route-6's did on u_ingress.queue_head[77] (eco/route-6.mk). Route-13's
+# stopped so on the third, u_score.result_word[16], and routed clean once it had moved (its second try).
+export TPS_ECO_REROUTE_PINS = g_lane[0].u_lane.imag_real_low_high[6]$$_DFF_P_/SE u_whiten.ue_recip[2]$$_DFFE_PP_/SE \
+  u_score.result_word[16]$$_SDFFCE_PP0P_/SE
+export TPS_ECO_SHIFT_INSTS = g_lane[0].u_lane.imag_real_low_high[6]$$_DFF_P_ u_whiten.ue_recip[2]$$_DFFE_PP_ \
+  u_score.result_word[16]$$_SDFFCE_PP0P_
 export TPS_ECO_ROUTE_RETRIES = 3
 # TPS_ECO_ROUTE, the switch of the route step after the threshold swaps, is in flow/flow.mk.
