@@ -79,3 +79,22 @@ From an empty build folder on this machine, ``make signoff`` takes about
 3 h 55 min to the ECO; with the ECO's route step (about 1 h 30 min a try)
 and the whole sign-off run it takes longer than a session of 8 h, and each
 DRT-1231 stop adds a try. The flow was not changed during the run.
+
+After the landing
+-----------------
+
+The second try routed clean: 2,095 violations after its first pass, then
+285, 211, 2 and 0, finished at about 05:15. The router's memory stayed
+near 46 GB with about 27 GB in swap. Extracted after the route step, setup
+slack was +6.5 ps and hold slack -7.06 ps at the slow corner; the ECO's
+report listed no register clock pin over 60 ps at the slow corner and no
+slew miss, only hold open. The hold-swap stage (``flow/eco_hold.tcl``)
+swapped three flops, ``u_bist.fail_result[8]``, ``[11]`` and ``[7]``
+(SDFHx1, L to R), which took hold to +2.93 ps. The final stage ended at
+05:33 with a worst setup slack of +6.53 ps in its report.
+
+The whole sign-off run started at about 05:33, with the views and the own
+scripts beside it. The machine was shut down before it printed a verdict,
+and the build folder did not survive, so route-13 has no sign-off verdict.
+Run route-14 repeats it from an empty build folder with the third pin
+named ahead in ``flow/eco.mk``.
