@@ -287,11 +287,14 @@ Found in implementation
        after a stop found 20,608 violations at 60% of its first pass
        against 610, so the router never runs twice in one session.
      - ECO of run route-7 (third try, with the flop moved); the ECOs of
-       route-12 and route-13.
+       route-12, route-13 and route-14.
      - route-7 passed the window where the others stopped (runs/route-7.rst);
        route-12: see runs/route-12.rst; route-13 stopped once more, in its
        second optimization pass, on ``u_score.result_word[16]``'s
-       scan-enable pin, and the flow ran the step again (runs/route-13.rst)
+       scan-enable pin, and the flow's second try, with that flop moved,
+       routed clean (runs/route-13.rst); ``flow/eco.mk`` names that pin
+       too, and route-14's route step moves all three flops at its first
+       try (runs/route-14.rst)
    * - I9
      - 19 register clock pins of the BIST clock were over the 60 ps clock
        slew at TT (74.4 ps worst, run route-6). The BIST clock's level-4
@@ -526,5 +529,10 @@ case is a bench run that fails on that release: rows I15 to I17 on release
        split; then a layout with it, its ECO and its whole sign-off run.
      - probe: the buffer moved to the four result flops (reach 2.3 um), and
        ``tps_eco_leaf_split_0`` took the lone register (estimated clock
-       slew 21.4 ps at SS); the flow has not run it, and route-12's whole
-       run fails ``clocks`` on this pin (runs/route-12.rst)
+       slew 21.4 ps at SS); route-12's whole run, without the split, fails
+       ``clocks`` on this pin (runs/route-12.rst). Route-13's ECO split the
+       leaf the same way, and after its route step the ECO's report listed
+       no register clock pin over 60 ps at the slow corner
+       (runs/route-13.rst); its whole sign-off run was cut off with its
+       machine, so no whole run has judged the split yet (route-14,
+       runs/route-14.rst)

@@ -107,9 +107,11 @@ Open:
   commit ea1cf75, ends in SIGNOFF FAIL: `clocks` fails on one register clock
   pin, `u_bist.g_group[1].element[1]`, at 95.8 ps at the typical corner
   against 60 ps (review row I21), and every other check and own script
-  passes. Run route-13 (runs/route-13.rst), `make signoff` from an empty
-  build folder at commit aa2adf4, whose ECO splits that clock leaf, has not
-  finished: it had reached a second try of the ECO's route step.
+  passes. Run route-13, whose ECO splits that clock leaf, reached its final
+  database (setup +6.53 ps in the final report) but its whole sign-off run
+  was cut off with its machine. Run route-14 (runs/route-14.rst), `make
+  signoff` at commit 69d5e32 from an empty build folder, has no verdict
+  yet: it was in the ECO's route step when recorded.
 - Review row I21: the tree's post-step still moves a leaf buffer to the
   centre of its sinks' box, however far apart they lie; only the ECO's
   route step splits such a leaf.
@@ -118,15 +120,15 @@ Open:
 - The placed worst setup slack misses the plan's -51 ps bar before repair on
   the current RTL (-93.9 ps on route-12); the flow's repairs close it.
 - The ECO's route step can stop with DRT-1231 on scan-enable pins of
-  untouched flops (review row I8): two such pins are named in `flow/eco.mk`,
-  and route-13 stopped on a third, `u_score.result_word[16]`; each stop costs
-  a new session of the step, about 1 h 30 min. After a flop swap the same session's setup figure
+  untouched flops (review row I8): the three such pins met so far are named
+  in `flow/eco.mk`; a new stop costs a new session of the step, about
+  1 h 10 min to 1 h 30 min. After a flop swap the same session's setup figure
   is wrong, so `flow/eco_hold.tcl` reports hold only; the final report and
   sign-off judge setup. The timer's cause is not known.
 - From an empty build folder the flow takes 3 to 7 h to GDS and a whole
   sign-off run about 55 min to 2 h 40 min, so on the slower of this
   project's machines `make signoff` from an empty build folder outlasts an
-  8-hour session (runs/route-13.rst); detailed routing peaks at 40 to
+  8-hour session (runs/route-13.rst, runs/route-14.rst); detailed routing peaks at 40 to
   49 GB at 8 threads and the ECO's route step about 74 GB with swap, so a rebuild needs
   swap on a 47 GB machine (`scripts/ensure_swap.sh`).
 - The bench is built for 4 lanes, so the refresh and report figures at 6
