@@ -58,3 +58,16 @@ x = 208.386 um, as route-13's second try did)::
 
 It began detailed routing of 910 nets (667 of them neighbour nets) at about
 10:40, the same set as route-13's second try.
+
+Its first pass left 2,095 violations, as route-13's second try's did. The
+router's memory was at 46 GB with 26 GB in swap. At 11:38, when recorded, it
+was in its first optimization pass (route-13's second try went on 285, 211,
+2 and 0, about 1 h 10 min in all). Then come the hold swaps and the final
+stages (about 30 min) and the whole sign-off run (about 1 h 15 min on
+route-12's machine, where ``clocks`` took 65 min of it), so the run cannot
+reach its verdict within six hours of the session's start. On this machine
+``make signoff`` from an empty build folder took 4 h 42 min to the ECO's
+route step.
+
+If the build folder survives, ``make signoff`` in the clone resumes at the
+first stage without a stamp and ends with the whole sign-off run.
