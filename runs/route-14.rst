@@ -71,3 +71,24 @@ route step.
 
 If the build folder survives, ``make signoff`` in the clone resumes at the
 first stage without a stamp and ends with the whole sign-off run.
+
+Sign-off verdict
+----------------
+
+The route step routed clean, and the hold swaps, the final stage and the
+whole sign-off run followed in the same session, after the landing above.
+The whole run read the lock (``lock`` passes) and ended in SIGNOFF FAIL::
+
+    SIGNOFF FAIL tps (not signed off): 20 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, parasitics; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``clocks`` passes (20 of 20 items), so the leaf split mends route-12's
+failing register clock pin, and slack, electrical, drc, lvs and routing pass.
+Every failure comes from one name: ``flow/eco.tcl`` gives the split leaf's
+new buffer and its output net the same name, ``tps_eco_leaf_split_0``, so the
+final netlist declares a wire and a cell of that name, which Yosys refuses::
+
+    final.v:744293: ERROR: Cannot add cell `\tps_eco_leaf_split_0' because a signal with the same name was already created
+
+and ``parasitics`` finds that net without parasitics at SS, TT and FF. The
+mend is a distinct net name in the route step's split (review row I21); it
+needs a new ECO route step and sign-off run. Route-14 is not signed off.

@@ -110,8 +110,10 @@ Open:
   passes. Run route-13, whose ECO splits that clock leaf, reached its final
   database (setup +6.53 ps in the final report) but its whole sign-off run
   was cut off with its machine. Run route-14 (runs/route-14.rst), `make
-  signoff` at commit 69d5e32 from an empty build folder, has no verdict
-  yet: it was in the ECO's route step when recorded.
+  signoff` at commit 69d5e32 from an empty build folder, ends in SIGNOFF
+  FAIL: `clocks` passes, but the split's new buffer and its net share the
+  name `tps_eco_leaf_split_0`, which breaks the netlist's read (gatesim,
+  equiv, rtl, structure, crossings, power, ir) and `parasitics`.
 - Review row I21: the tree's post-step still moves a leaf buffer to the
   centre of its sinks' box, however far apart they lie; only the ECO's
   route step splits such a leaf.
