@@ -296,9 +296,11 @@ if {$eco_route} {
     if {$parent eq "NULL"} {
       utl::error FLW 952 "clock leaf $inst_name has no input net"
     }
+    # The buffer and its net take distinct names: a Verilog module holds one namespace for both, and a
+    # netlist in which an instance and a net share a name does not read back.
     set name tps_eco_leaf_split_$split_leaves
     set buffer [odb::dbInst_create $block [$inst getMaster] $name]
-    set leaf [odb::dbNet_create $block $name]
+    set leaf [odb::dbNet_create $block tps_eco_leaf_split_net_$split_leaves]
     $leaf setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $leaf
@@ -358,7 +360,7 @@ if {$eco_route} {
       set cx [expr {[tcl::mathop::+ {*}[lmap load $chunk {lindex $load 0}]] / [llength $chunk] / 1000.0}]
       set cy [expr {[tcl::mathop::+ {*}[lmap load $chunk {lindex $load 1}]] / [llength $chunk] / 1000.0}]
       insert_buffer -buffer_cell $::env(TPS_ECO_SPLIT_BUFFER) -load_pins [lmap load $chunk {lindex $load 2}] \
-        -location [list $cx $cy] -buffer_name tps_eco_split_${tag}_$group -net_name tps_eco_split_${tag}_$group
+        -location [list $cx $cy] -buffer_name tps_eco_split_${tag}_$group -net_name tps_eco_split_net_${tag}_$group
       incr split_buffers
       puts "tps eco: [llength $chunk] loads of $net_name behind tps_eco_split_${tag}_$group at $cx $cy um"
     }
