@@ -395,7 +395,7 @@ After release 1.0
 These rows come from legal traffic that a release handled against the
 interface document or missed the specification's limits with. Each failing
 case is a bench run that fails on that release: rows I15 to I17 on release
-1.0, row I19 on release 1.1. Rows I18, I20 and I21 are flow faults.
+1.0, row I19 on release 1.1. Rows I18, I20, I21 and I22 are flow faults.
 
 .. list-table::
    :header-rows: 1
@@ -533,6 +533,22 @@ case is a bench run that fails on that release: rows I15 to I17 on release
        ``clocks`` on this pin (runs/route-12.rst). Route-13's ECO split the
        leaf the same way, and after its route step the ECO's report listed
        no register clock pin over 60 ps at the slow corner
-       (runs/route-13.rst); its whole sign-off run was cut off with its
-       machine, so no whole run has judged the split yet (route-14,
-       runs/route-14.rst)
+       (runs/route-13.rst). Route-14's whole sign-off run passes
+       ``clocks`` with the split (20 of 20 items) and fails on the split's
+       names (row I22, runs/route-14.rst)
+   * - I22
+     - The ECO's route step gave the split clock leaf's new buffer and its
+       output net one name, ``tps_eco_leaf_split_0``. A Verilog module holds
+       one namespace for nets and instances, so the final netlist does not
+       read back: Yosys stops on it, and every check that reads that netlist
+       (gatesim, equiv, rtl, structure, crossings, power, ir) fails, as does
+       ``parasitics``, which finds that net without parasitics at SS, TT
+       and FF.
+     - high
+     - ``flow/eco.tcl`` names the split's net ``tps_eco_leaf_split_net_N``
+       and each slew split's net ``tps_eco_split_net_*``, apart from their
+       buffers ``tps_eco_leaf_split_N`` and ``tps_eco_split_*``.
+     - Run route-15 (``make signoff`` from an empty build folder at the
+       mend) and its whole sign-off run.
+     - open: route-14's whole run fails on this name (runs/route-14.rst);
+       route-15 is running (runs/route-15.rst)

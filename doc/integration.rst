@@ -235,8 +235,10 @@ run route-11 gives SIGNOFF PASS, and ``signoff/pending`` is empty. The RTL
 after release 1.1 mends a BIST start fault (row I19 of
 ``doc/design_review.rst``); no layout of it is signed off (run route-12
 fails sign-off's ``clocks`` check on one register clock pin, 95.8 ps at the
-typical corner against 60 ps, row I21; runs route-13 and route-14, whose
-ECO splits that pin's clock leaf, have no verdict), so the figures of this
+typical corner against 60 ps, row I21; run route-13, whose ECO splits
+that pin's clock leaf, has no verdict; run route-14 passes ``clocks`` and
+fails on the split's net name, row I22; run route-15 has the mend of row
+I22 and no verdict yet), so the figures of this
 document are route-11's. What stays open besides is outside
 sign-off's bars:
 

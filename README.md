@@ -113,7 +113,10 @@ Open:
   signoff` at commit 69d5e32 from an empty build folder, ends in SIGNOFF
   FAIL: `clocks` passes, but the split's new buffer and its net share the
   name `tps_eco_leaf_split_0`, which breaks the netlist's read (gatesim,
-  equiv, rtl, structure, crossings, power, ir) and `parasitics`.
+  equiv, rtl, structure, crossings, power, ir) and `parasitics` (review row
+  I22). `flow/eco.tcl` at commit b3ca406 names the split's net apart from its
+  buffer; run route-15 (runs/route-15.rst), `make signoff` at b3ca406 from an
+  empty build folder, has no verdict yet.
 - Review row I21: the tree's post-step still moves a leaf buffer to the
   centre of its sinks' box, however far apart they lie; only the ECO's
   route step splits such a leaf.
