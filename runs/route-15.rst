@@ -19,4 +19,20 @@ folder, so that the whole sign-off run compares the lock.
 Progress
 --------
 
-No stage has finished at the time of this record.
+Every stage to global routing gave route-14's figures, faster on this
+machine:
+
+=============================== ============================== ===========
+stage                           route-15 (as route-14)         finished
+=============================== ============================== ===========
+synthesis                       171,388 cells                  15:59
+placement, before repair        WNS -93.92 ps (detailed        16:32
+                                placement report)
+clock tree                                                     16:58
+global routing report           WNS -10.68 ps, TNS -130.32 ps, 18:01
+                                1,453 hold buffers, hold 0
+                                failing
+=============================== ============================== ===========
+
+``scripts/ensure_swap.sh`` added a 53 GB swap file before detailed routing,
+which started at 18:02 (route-14: 1 h 54 min).
