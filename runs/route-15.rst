@@ -35,4 +35,28 @@ global routing report           WNS -10.68 ps, TNS -130.32 ps, 18:01
 =============================== ============================== ===========
 
 ``scripts/ensure_swap.sh`` added a 53 GB swap file before detailed routing,
-which started at 18:02 (route-14: 1 h 54 min).
+which started at 18:02 and ended at 19:49 with 0 violations after the
+same passes as route-14 (56,702, 6,811, 4,443, 136, 0).
+
+ECO
+---
+
+The ECO's swap pass repeats route-14's (28 cells swapped to SLVT on failing
+setup paths; open after it: 34 slew load pins and 4 register clock pins over
+60 ps at the slow corner). Its route step splits the clock leaf
+``clkbuf_4_11_0_bist_clk`` as route-14's did (4 sinks stay, the buffer at
+82.296, 89.100 um; 1 goes to ``tps_eco_leaf_split_0`` at 197.937,
+78.705 um, now on net ``tps_eco_leaf_split_net_0``), splits net46641's 104
+loads behind four BUFx12, moves the three named flops two sites east, and
+routes 910 nets again. It started at about 20:08; its first pass left
+2,095 violations, as route-14's did, at about 21:05, and it routed clean
+(2,095, 285, 211, 2, 0) at about 21:33, at its first try.
+
+Status at the landing
+---------------------
+
+At 21:40 UTC, 5 h 52 min after the session's start, the ECO's hold swaps
+were running. They, the final stage and the whole
+sign-off run follow in ``make signoff``; on route-14 they took about 2 h
+after the route step, so route-15's verdict falls at about the session's
+end. Route-15 has no verdict at this record.
