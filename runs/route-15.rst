@@ -52,11 +52,52 @@ routes 910 nets again. It started at about 20:08; its first pass left
 2,095 violations, as route-14's did, at about 21:05, and it routed clean
 (2,095, 285, 211, 2, 0) at about 21:33, at its first try.
 
+Hold swaps and final stage
+--------------------------
+
+The hold swaps repeat route-13's: ``u_bist.fail_result[8]``, ``[11]`` and
+``[7]`` from SDFHx1 LVT to RVT (setup slack 621 to 693 ps through them). The
+final report (extracted, SS) reads WNS +6.53 ps, TNS 0, no hold miss. The
+final database was written at 21:38 and the whole sign-off run started at
+21:56, with the views and the own scripts beside it.
+
+Own scripts
+-----------
+
+On route-15's final database:
+
+- views: LEF, the netlist, the GDS and the Liberty of each corner agree on
+  313 signal pins; every port budget is met, narrowest the fast corner's
+  input hold (77.8 ps at ``in_valid``); ``check_views`` passes.
+- ``check_clocks``: slow skew 76.9 ps and fast 57.5 ps against 80 ps; port
+  registers within 17.1 ps (slow) and 12.9 ps (fast) of the mean arrival,
+  0 of 347 over 40 ps; passes.
+- ``check_layout``: starting utilization 54.5% (54%, tolerance 1 point),
+  final 57.8% with macros; SLVT 6.0% of cells, 5.7% of area; 25,365 scan
+  flops, 16 chains of 1,585 or 1,586; passes.
+- ``scan_shift``: 16 chains shift through; passes.
+
+- ``check_idle_power``: idle standard-cell power 9.973 mW against
+  77.241 mW busy, 12.9% of full load against at most 15% (totals 110.777
+  and 217.239 mW with the macros); passes.
+
+Whole sign-off run (running at this record)
+-------------------------------------------
+
+By 22:55 UTC, 22 checks had passed and none had failed: lock, size,
+structure, design, bench, placement, equiv, coverage, lvs, gatesim,
+crossings, power, mutants, rtl, drc, grid, macros, parasitics, electrical,
+slack (72 of 72 items), corners and ir. So the final netlist reads back, and
+the split's net has parasitics at every corner (review row I22). Worst slack
+in func, capture and bist: setup +6.53 ps SS, +163.9 ps TT, +225.7 ps FF
+(shift +1,669.6 ps SS); hold +21.6 ps SS, +13.2 ps TT, +2.9 ps FF. Still
+running: clocks, routing, exceptions, constrained, sdc and goals.
+
 Status at the landing
 ---------------------
 
 At 21:40 UTC, 5 h 52 min after the session's start, the ECO's hold swaps
-were running. They, the final stage and the whole
+were running (this section as first landed). They, the final stage and the whole
 sign-off run follow in ``make signoff``; on route-14 they took about 2 h
 after the route step, so route-15's verdict falls at about the session's
 end. Route-15 has no verdict at this record.
