@@ -535,7 +535,8 @@ case is a bench run that fails on that release: rows I15 to I17 on release
        no register clock pin over 60 ps at the slow corner
        (runs/route-13.rst). Route-14's whole sign-off run passes
        ``clocks`` with the split (20 of 20 items) and fails on the split's
-       names (row I22, runs/route-14.rst)
+       names (row I22, runs/route-14.rst); route-15's whole run, with the
+       split and row I22's mend, gives SIGNOFF PASS (runs/route-15.rst)
    * - I22
      - The ECO's route step gave the split clock leaf's new buffer and its
        output net one name, ``tps_eco_leaf_split_0``. A Verilog module holds
@@ -550,5 +551,7 @@ case is a bench run that fails on that release: rows I15 to I17 on release
        buffers ``tps_eco_leaf_split_N`` and ``tps_eco_split_*``.
      - Run route-15 (``make signoff`` from an empty build folder at the
        mend) and its whole sign-off run.
-     - open: route-14's whole run fails on this name (runs/route-14.rst);
-       route-15 is running (runs/route-15.rst)
+     - passes: route-15's whole sign-off run gives SIGNOFF PASS; the final
+       netlist reads back (gatesim, equiv, rtl, structure, crossings, power
+       and ir pass) and ``parasitics`` passes at SS, TT and FF
+       (runs/route-15.rst)

@@ -110,8 +110,8 @@ Clock and reset
 ``clk`` is the only clock, at 983.04 MHz (1.017 ns) in functional, capture and
 BIST modes and at up to 100 MHz in scan shift. The block's tree is built to
 80 ps of register skew. Its insertion delay is given by the clock tree path
-arcs of each Liberty view (359 ps to 427 ps on the rising edge at the slow
-corner in run route-11), and the chip tree must balance the block's ``clk`` pin with that
+arcs of each Liberty view (328 ps to 427 ps on the rising edge at the slow
+corner in run route-15), and the chip tree must balance the block's ``clk`` pin with that
 insertion.
 
 ``rst_n`` is synchronous and active low. It must be held low for at least 8
@@ -188,8 +188,8 @@ datapath is as after reset, while configuration, counters and status are
 kept.
 
 Each macro's March takes 10 cycles a word. The results below come from the
-bench's ``bist`` run on the RTL of commit b0ff65c and on the final netlist
-of run route-11 (sign-off's gate-level run, ``bist`` test from three random
+bench's ``bist`` run on the RTL of commit b0ff65c and on the final netlists
+of runs route-11 and route-15 (sign-off's gate-level run, ``bist`` test from three random
 starts and all ones, in the whole sign-off run that gave SIGNOFF PASS,
 gatesim 24 of 24 items), which all read every fail bit clear, with a whole
 run of 4,503 cycles including the drain on the RTL. The gate-level run prints each
@@ -230,20 +230,12 @@ the specification's, not measured.
 Open items
 ----------
 
-Release 1.1 is signed off: the whole sign-off run on the final database of
-run route-11 gives SIGNOFF PASS, and ``signoff/pending`` is empty. The RTL
-after release 1.1 mends a BIST start fault (row I19 of
-``doc/design_review.rst``); no layout of it is signed off (run route-12
-fails sign-off's ``clocks`` check on one register clock pin, 95.8 ps at the
-typical corner against 60 ps, row I21; run route-13, whose ECO splits
-that pin's clock leaf, has no verdict; run route-14 passes ``clocks`` and
-fails on the split's net name, row I22; run route-15 has the mend of row
-I22 and no verdict yet), so the figures of this
-document are route-11's. What stays open besides is outside
-sign-off's bars:
+Release 1.2 is signed off: the whole sign-off run on the final database of
+run route-15 gives SIGNOFF PASS, and ``signoff/pending`` is empty. It mends
+release 1.1's BIST start fault (row I19 of ``doc/design_review.rst``).
+Figures of this document that name run route-11 come from release 1.1's
+layout. What stays open besides is outside sign-off's bars:
 
-- The worst register clock slew is 59.6 ps at the typical corner against the
-  specification's 60 ps. The ECO's route step, which would move the leaf
-  buffer behind it, is off by default (row I18 of ``doc/design_review.rst``).
+- The register clock skew is 76.9 ps at the slow corner against 80 ps (sign-off clocks, run route-15).
 - The figures listed under Estimates above rest on typical-only SRAM timing
   and on the specification's macro powers.

@@ -81,23 +81,19 @@ On route-15's final database:
   77.241 mW busy, 12.9% of full load against at most 15% (totals 110.777
   and 217.239 mW with the macros); passes.
 
-Whole sign-off run (running at this record)
--------------------------------------------
+Whole sign-off run
+------------------
 
-By 22:55 UTC, 22 checks had passed and none had failed: lock, size,
-structure, design, bench, placement, equiv, coverage, lvs, gatesim,
-crossings, power, mutants, rtl, drc, grid, macros, parasitics, electrical,
-slack (72 of 72 items), corners and ir. So the final netlist reads back, and
-the split's net has parasitics at every corner (review row I22). Worst slack
-in func, capture and bist: setup +6.53 ps SS, +163.9 ps TT, +225.7 ps FF
-(shift +1,669.6 ps SS); hold +21.6 ps SS, +13.2 ps TT, +2.9 ps FF. Still
-running: clocks, routing, exceptions, constrained, sdc and goals.
+The whole run (``--record``, started 21:56, 5,258 s for its longest check,
+routing) read the lock and ended::
 
-Status at the landing
----------------------
+    SIGNOFF PASS tps: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-At 21:40 UTC, 5 h 52 min after the session's start, the ECO's hold swaps
-were running (this section as first landed). They, the final stage and the whole
-sign-off run follow in ``make signoff``; on route-14 they took about 2 h
-after the route step, so route-15's verdict falls at about the session's
-end. Route-15 has no verdict at this record.
+The final netlist reads back and the split's net has parasitics at every
+corner (review row I22). Worst slack in func, capture and bist: setup
++6.53 ps SS, +163.9 ps TT, +225.7 ps FF (shift +1,669.6 ps SS); hold
++21.6 ps SS, +13.2 ps TT, +2.9 ps FF. Clock skew 76.9 ps, port register
+spread 47.9 ps, register clock slew at most 49.3 ps; IR drop 2.27%
+(15.86 mV); DRC 0 violations; 188,769 placed cells; utilization 58.2%.
+``make signoff`` exited with the verdict script's PASS. runs/signoff.csv is
+this run's record. Route-15 is release 1.2's layout.

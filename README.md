@@ -10,72 +10,69 @@ wideband goes to the uplink scheduler. The block is flat in ASAP7 at
 983.04 MHz with 4 accumulation lanes and 15 SRAM macros, memory BIST and
 scan.
 
-The current RTL is not signed off. The last finished and signed-off layout
-is run route-11 of release 1.1: commit 55beeb6, at which `make signoff` at
-commit 8a14cb7 gives SIGNOFF PASS in its whole run and the project's own
-scripts pass. Release 1.1 has a fault in its BIST start handshake (review
-row I19): a rise of `bist_start` that the block first samples one edge after
-`bist_done` rises makes `bist_done` fall and never rise again, while
-`in_ready` rises and words are taken. The current RTL mends it, and the
-bench run `bistorder` fails on release 1.1 and passes on the current RTL,
-but no layout of the current RTL has passed sign-off (see Open). Release 1.0
-is commit dadc0f1 (run route-9).
+The current RTL is signed off as release 1.2: run route-15, `make signoff`
+at commit b3ca406 from an empty build folder in a fresh clone, gives SIGNOFF
+PASS in its whole run, and the project's own scripts pass on its final
+database. Release 1.2 mends the BIST start handshake fault of release 1.1
+(review row I19): on release 1.1 a rise of `bist_start` that the block first
+samples one edge after `bist_done` rises makes `bist_done` fall and never
+rise again; the bench run `bistorder` fails on release 1.1 and passes on
+release 1.2. Release 1.1 is commit 55beeb6 (run route-11) and release 1.0 is
+commit dadc0f1 (run route-9).
 
-![routed layout, run route-11: signal wires by layer, macros at the north and south edges](runs/route-11.png)
+![routed layout, run route-15: signal wires by layer, macros at the north and south edges](runs/route-15.png)
 
-The picture is the routed database of run route-11, release 1.1's layout at
+The picture is the routed database of run route-15, release 1.2's layout at
 the frozen outline, from the flow's final report.
 
 ## Targets
 
 The outline is frozen: core 298.944 x 187.920 um (die 303.264 x 192.240 um,
-58,299.5 um2) from run place-5. The table is release 1.1's: its layout is
-run route-11 (runs/route-11.rst), `make signoff` in a fresh clone with an
-empty build folder, synthesis to detailed routing at commit b0ff65c and the
-rest at commit 8a14cb7. Sign-off figures come from that whole run (SIGNOFF
-PASS, 27 checks; runs/signoff.csv is its record), marked "sign-off"; the own
-scripts' figures come from the same final database. On the current RTL,
-`signoff run --only lock,design,bench,mutants,coverage` passes its five
-checks with the same bench, coverage and mutant figures.
+58,299.5 um2) from run place-5. The table is release 1.2's: its layout is
+run route-15 (runs/route-15.rst), `make signoff` at commit b3ca406 in a fresh
+clone with an empty build folder. Sign-off figures come from that whole run
+(SIGNOFF PASS; runs/signoff.csv is its record), marked "sign-off"; the own
+scripts' figures come from the same final database.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| clock at SS 0.63 V 100 C, setup slack | 1.017 ns | +10.93 ps in func, capture and bist (TT +159.6 ps, FF +226.5 ps; shift +1,736 ps); hold +24.8 ps SS, +16.9 ps TT, +8.5 ps FF in all four modes; extracted, 5% OCV, 30 ps setup uncertainty | sign-off slack, route-11 |
-| placed worst setup slack | -51 ps after placement | -26.4 ps after placement (6 endpoints), +2.16 ps after the flow's setup repair | route-11 |
+| clock at SS 0.63 V 100 C, setup slack | 1.017 ns | +6.53 ps in func, capture and bist (TT +163.9 ps, FF +225.7 ps; shift +1,669.6 ps); hold +21.6 ps SS, +13.2 ps TT, +2.9 ps FF in all four modes; extracted, 5% OCV, 30 ps setup uncertainty | sign-off slack, route-15 |
+| placed worst setup slack | -51 ps after placement | -93.92 ps after placement (missed, see Open), -4.63 ps after the flow's setup repair, +6.53 ps at the end | route-15 |
 | neighbor-vector interval x lanes | 36 cycles | 9 x 4 = 36 | sign-off bench, workload |
 | refresh, close accepted to factors complete | 2,400 cycles | 2,364 (worst legal case: 4-PRB UEs across a subband edge ahead of the close), 2,283 with short UEs half across an edge, 1,255 behind 140 UE starts, 2,129 in the workload | sign-off bench, edgeue, shortue, uestarts, workload |
 | report latency, last column to last word | 2,000 cycles | 1,607 (worst, behind 4-PRB UEs across a subband edge), 656 behind 140 UE starts | sign-off bench, edgeue, uestarts |
-| BIST, all 15 macros | 20,000 cycles | 4,503 start to done, March 1,280 (two-port) and 2,560 (single-port), every macro passing on the RTL and on route-11's final netlist (gatesim 24 of 24, each macro's cycles and result printed) | sign-off bench and gatesim, bist |
-| synthesized cells | 510,000 (1.5 x 340,000) | 171,938 flat with flop names kept (the flow's count); sign-off counts 160,180 without buffers and ties | route-11; sign-off size |
-| placed cells | about 170,000 (corrected estimate) | 187,549 by sign-off, fill and taps aside | sign-off placement, route-11 |
-| outline | 1.6:1 at 54% starting utilization, die 58,299 to 58,300 um2 | core 298.944 x 187.920 um, die 58,299.5 um2; 54.7% start, 57.6% final (sign-off's utilization figure: 58.0%) | scripts/check_layout.tcl; sign-off goals, route-11 |
-| clock skew | 80 ps | 55.3 ps at SS (33.7 ps FF by the own script); register clock slew at most 59.6 ps at TT, 0 of 25,365 pins over 60 ps | sign-off clocks, route-11; scripts/check_clocks.tcl |
-| port registers against the mean clock arrival | 40 ps | within 17.1 ps at SS (18.8 ps FF by sign-off, 17.6 ps by the own script); 0 of 347 over 40 ps by the own script, 0 of 364 over sign-off's 50.85 ps bar | sign-off clocks; scripts/check_clocks.tcl, route-11 |
-| SLVT share | 25% | 6.6% of cells (6.0% of area) | scripts/check_layout.tcl, route-11 |
-| slew, capacitance, fanout | none over | none over, every output port buffered (25 of 25 items) | sign-off electrical, route-11 |
-| idle power against full load | 15% | 13.2%: standard cells 10.23 mW idle against 77.35 mW busy (macros taken out: 100.8 and 140.0 mW); busy total 217.35 mW | scripts/check_idle_power.sh; sign-off power, route-11 |
-| static IR drop | 3% a rail | 2.27% (15.9 mV), with the specification's macro powers | sign-off ir, route-11 |
-| DRC and LVS | clean | DRC 0 violations (258 rules run; 99,328 markers of the stock-block rules not judged), LVS and the router check pass | sign-off drc, lvs, routing, route-11 |
-| match with the RTL | proved, or random runs where undecided | rtl and equiv pass; 208 of 25,762 registers rest on 64 random runs of 20,000 cycles | sign-off rtl, equiv, route-11 |
-| scan chains | at most 16, within 10% | 16 chains of 1,585 or 1,586 flops, each ending in a `test_mode` gate and a port buffer; the shift simulation passes through all 16 | scripts/check_layout.tcl, scripts/scan_shift.sh, route-11 |
+| BIST, all 15 macros | 20,000 cycles | 4,503 start to done, March 1,280 (two-port) and 2,560 (single-port), every macro passing on the RTL and on route-15's final netlist (gatesim 24 of 24, each macro's cycles and result printed) | sign-off bench and gatesim, bist, route-15 |
+| synthesized cells | 510,000 (1.5 x 340,000) | 171,388 flat with flop names kept (the flow's count); sign-off counts 159,665 without buffers and ties | route-15; sign-off size |
+| placed cells | about 170,000 (corrected estimate) | 188,769 by sign-off, fill and taps aside | sign-off placement, route-15 |
+| outline | 1.6:1 at 54% starting utilization, die 58,299 to 58,300 um2 | core 298.944 x 187.920 um, die 58,299.5 um2; 54.5% start, 57.8% final (sign-off's utilization figure: 58.2%) | scripts/check_layout.tcl; sign-off goals, route-15 |
+| clock skew | 80 ps | 76.9 ps at SS (76.9 ps slow, 57.5 ps fast by the own script); register clock slew at most 49.3 ps, under 60 ps at every pin | sign-off clocks, route-15; scripts/check_clocks.tcl |
+| port registers against the mean clock arrival | 40 ps | within 17.1 ps slow and 12.9 ps fast by the own script, 0 of 347 over 40 ps; 47.9 ps by sign-off's measure against its 50.85 ps bar | scripts/check_clocks.tcl; sign-off clocks, route-15 |
+| SLVT share | 25% | 6.0% of cells (5.7% of area) | scripts/check_layout.tcl, route-15 |
+| slew, capacitance, fanout | none over | none over, every output port buffered (25 of 25 items) | sign-off electrical, route-15 |
+| idle power against full load | 15% | 12.9%: standard cells 9.973 mW idle against 77.241 mW busy (macros taken out: 100.804 and 139.998 mW); busy total 217.239 mW | scripts/check_idle_power.sh; sign-off power, route-15 |
+| static IR drop | 3% a rail | 2.27% (15.86 mV), with the specification's macro powers | sign-off ir, route-15 |
+| DRC and LVS | clean | DRC, LVS and the router check pass (DRC 0 violations; 99,265 markers of the stock-block rules not judged) | sign-off drc, lvs, routing, route-15 |
+| match with the RTL | proved, or random runs where undecided | rtl and equiv pass (rtl 7 of 7 items, equiv 6 of 6) | sign-off rtl, equiv, route-15 |
+| scan chains | at most 16, within 10% | 16 chains of 1,585 or 1,586 flops, each ending in a `test_mode` gate and a port buffer; the shift simulation passes through all 16 | scripts/check_layout.tcl, scripts/scan_shift.sh, route-15 |
 | coverage | 90% of lines and branches | 99.6% of lines and 99.7% of branches, 11 exclusions with reasons | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; both survivors change no output (doc/verification.rst) | sign-off mutants |
 | TPMI agreement with a float reference | | 94.4% subband, 95.5% wideband over 400 scenarios | runs/width_study.md |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 55beeb6. Its RTL, bench, flow, constraints and sign-off
-configuration are those of commit 8a14cb7, at which `make signoff` gave
-SIGNOFF PASS and exited 0 on route-11's build folder.
+Release 1.2 is commit RELEASE_COMMIT. Its RTL, bench, flow, constraints and
+sign-off configuration are those of commit b3ca406, at which `make signoff`
+from an empty build folder gave SIGNOFF PASS (run route-15).
 
 - Own scripts on the same database: the views' read-back, check_clocks,
   check_layout, scan_shift and check_idle_power pass. `signoff lock` passes.
 - Hand-off views are built by `make views` into build/views (table in
-  doc/integration.rst). On route-11 LEF, Liberty at the slow, typical and fast
+  doc/integration.rst). On route-15 LEF, Liberty at the slow, typical and fast
   corners, both netlists and the GDS agree on all 313 signal pins, and every
-  port budget of every corner is met (narrowest: fast output hold, 78.0 ps of
-  margin).
-- Release 1.1 has the BIST start fault of review row I19 (above).
+  port budget of every corner is met (narrowest: fast input hold, 77.8 ps of
+  margin at `in_valid`).
+- Release 1.1 (commit 55beeb6, run route-11) has the BIST start fault of
+  review row I19; release 1.2 replaces it.
 
 Scripts of ECOs that a layout does not use stay in the tree outside the build
 and CI: route-6's DRT-1231 pin patch is `eco/route-6.mk`, which runs at commit
@@ -83,12 +80,12 @@ and CI: route-6's DRT-1231 pin patch is `eco/route-6.mk`, which runs at commit
 
 ## Closed and open
 
-Signed off at release 1.1 (whole run on route-11's final database): size,
+Signed off at release 1.2 (whole run on route-15's final database): lock, size,
 design, bench, structure, coverage, grid, equiv, gatesim, mutants, drc, rtl,
 macros, lvs, placement, crossings, parasitics, electrical, slack (setup and
 hold in all four modes at SS, TT and FF), corners, power, exceptions,
-constrained, clocks, sdc, ir, routing and goals; lock passes by `signoff lock`
-in this checkout.
+constrained, clocks, sdc, ir, routing and goals; `signoff lock` passes in
+this checkout.
 
 Closed: the specification, interface, integration notes and review table;
 the bit-exact model with its float reference and width study; the full RTL
@@ -97,33 +94,21 @@ I19); the testbench, whose runs pass against the model's cases on the
 current RTL; the four-state run and the random power-up runs; the unit
 benches and the BIST fault bench; the clock tree with the macros on the
 register tree and the scan chains stitched again in leaf order; release
-1.1's layout and its own scripts; every row of doc/design_review.rst but
-those listed below.
+1.2's layout (run route-15) and its own scripts; review rows I19 (BIST start
+mend), I21 (clock leaf split) and I22 (the split's net named apart from its
+buffer), with every other row of doc/design_review.rst but those listed
+below.
 
 Open:
 
-- Review row I19, release 1.1's BIST start fault: the current RTL mends it,
-  and its layout is not signed off. Run route-12 (runs/route-12.rst), at
-  commit ea1cf75, ends in SIGNOFF FAIL: `clocks` fails on one register clock
-  pin, `u_bist.g_group[1].element[1]`, at 95.8 ps at the typical corner
-  against 60 ps (review row I21), and every other check and own script
-  passes. Run route-13, whose ECO splits that clock leaf, reached its final
-  database (setup +6.53 ps in the final report) but its whole sign-off run
-  was cut off with its machine. Run route-14 (runs/route-14.rst), `make
-  signoff` at commit 69d5e32 from an empty build folder, ends in SIGNOFF
-  FAIL: `clocks` passes, but the split's new buffer and its net share the
-  name `tps_eco_leaf_split_0`, which breaks the netlist's read (gatesim,
-  equiv, rtl, structure, crossings, power, ir) and `parasitics` (review row
-  I22). `flow/eco.tcl` at commit b3ca406 names the split's net apart from its
-  buffer; run route-15 (runs/route-15.rst), `make signoff` at b3ca406 from an
-  empty build folder, has no verdict yet.
-- Review row I21: the tree's post-step still moves a leaf buffer to the
-  centre of its sinks' box, however far apart they lie; only the ECO's
-  route step splits such a leaf.
-- On release 1.1's layout the worst register clock slew is 59.6 ps at the
-  typical corner against the specification's 60 ps (0.4 ps of margin).
+- The tree's post-step still moves a leaf buffer to the centre of its
+  sinks' box, however far apart they lie; only the ECO's route step splits
+  such a leaf (review row I21).
+- On release 1.2's layout the register clock skew is 76.9 ps at the slow corner against 80 ps, and sign-off's port register spread 47.9 ps against its 50.85 ps bar.
 - The placed worst setup slack misses the plan's -51 ps bar before repair on
-  the current RTL (-93.9 ps on route-12); the flow's repairs close it.
+  the current RTL (-93.92 ps on route-15); the flow's repairs close it.
+- Hold at the fast corner has 2.9 ps of margin on release 1.2's layout
+  (sign-off slack, route-15).
 - The ECO's route step can stop with DRT-1231 on scan-enable pins of
   untouched flops (review row I8): the three such pins met so far are named
   in `flow/eco.mk`; a new stop costs a new session of the step, about
@@ -138,7 +123,7 @@ Open:
   swap on a 47 GB machine (`scripts/ensure_swap.sh`).
 - The bench is built for 4 lanes, so the refresh and report figures at 6
   lanes were not measured.
-- The release run (`signoff run --release`) was not run for release 1.1;
+- The release run (`signoff run --release`) was not run for release 1.2;
   `make signoff` runs the whole run, which has no release-only entries.
 - Weaknesses: two mutants survive that change no output (doc/verification.rst);
   the bench never sends a rejected UE start while a UE is open, so two branch

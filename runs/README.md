@@ -29,4 +29,4 @@ parasitics). Records of the runs are beside this file.
 | route-12 | RTL of 0f7eb6f (BIST start mend), `make signoff` from an empty build folder in a fresh clone (moved to a152eef during placement); ECO at fb7991e, 30d4b51, 57af2dd, 089bfd4 and 9c7e5f6, hold swaps and the rest at ea1cf75 | GDS; whole sign-off run SIGNOFF FAIL: 26 checks pass, `clocks` fails on one register clock pin (95.8 ps at TT, limit 60); own scripts pass; not signed off | -93.9 after placement (-4.63 after repair); -10.68 at global routing; -8.7 extracted after detailed routing, +4.7 after the swap pass, +6.6 after the ECO's route step; +6.59 (sign-off, func) | 0 (sign-off) | -1.77 after the ECO's route step, +5.87 after the hold swaps; +5.9 (sign-off, FF) | 0 (global routing) | 0 after detailed routing and after the ECO's route (1,091 violations in its first pass, 0 after four more) | 171,388 synthesized | 26,551 um2 of cells (sign-off record) | route-12.rst |
 | route-13 | RTL of 0f7eb6f (BIST start mend), `make signoff` at aa2adf4 (clock leaf split in the ECO's route step) from an empty build folder in a fresh clone | final database: the ECO's second route try routed clean, hold swaps on three flops; whole sign-off run started, machine shut down before its verdict, build folder lost | -93.9 after placement (-4.63 after repair); -10.68 at global routing; -8.7 extracted after detailed routing, +4.7 after the swap pass (route-12's figures), +6.5 after the ECO's route step, +6.53 (final report) | | +6.2 extracted after detailed routing, -7.06 after the ECO's route step, +2.93 after the hold swaps | 0 (global routing) | 0 after detailed routing; the ECO's route: 1,979, 257, then DRT-1231 in its second optimization pass; second try 2,095, 285, 211, 2, 0 | 171,388 synthesized | | route-13.rst |
 | route-14 | RTL of 0f7eb6f (BIST start mend), `make signoff` at 69d5e32 (third DRT-1231 pin named ahead in `flow/eco.mk`) from an empty build folder in a fresh clone | whole sign-off run SIGNOFF FAIL: clocks passes; the split buffer and its net share one name, which fails the netlist's read in 7 checks and parasitics; not signed off | -93.9 after placement (-4.63 after repair); -10.68 at global routing; -8.7 extracted after detailed routing, +4.7 after the swap pass (route-13's figures) | | +6.2 extracted after detailed routing | 0 (global routing) | 0 after detailed routing (56,702, 6,811, 4,443, 136, 0) | 171,388 synthesized | | route-14.rst |
-| route-15 | RTL of 0f7eb6f (BIST start mend), `make signoff` at b3ca406 (split net named apart from its buffer) from an empty build folder in a fresh clone | the ECO's route step routed clean at its first try; hold swaps, final stage and whole sign-off run running at the record | -93.9 after placement; -10.68 at global routing (route-14's figures) | | | 0 (global routing) | 0 after detailed routing and after the ECO's route (2,095, 285, 211, 2, 0) | 171,388 synthesized | | route-15.rst |
+| route-15 | RTL of 0f7eb6f (BIST start mend), `make signoff` at b3ca406 (split net named apart from its buffer) from an empty build folder in a fresh clone | GDS; whole sign-off run SIGNOFF PASS; own scripts pass; release 1.2 | -93.92 after placement (-4.63 after repair); -10.68 at global routing; +6.53 (final report); +6.53 (sign-off, func) | 0 (sign-off) | +2.9 (sign-off, FF) | 0 (global routing) | 0 after detailed routing and after the ECO's route (2,095, 285, 211, 2, 0) | 171,388 synthesized | 57.8% final with macros | route-15.rst |
