@@ -10,7 +10,7 @@ wideband goes to the uplink scheduler. The block is flat in ASAP7 at
 983.04 MHz with 4 accumulation lanes and 15 SRAM macros, memory BIST and
 scan.
 
-The current RTL is signed off as release 1.2: run route-15, `make signoff`
+The current RTL is signed off as release 1.2 (commit e6b93e0): run route-15, `make signoff`
 at commit b3ca406 from an empty build folder in a fresh clone, gives SIGNOFF
 PASS in its whole run, and the project's own scripts pass on its final
 database. Release 1.2 mends the BIST start handshake fault of release 1.1
@@ -60,7 +60,7 @@ scripts' figures come from the same final database.
 
 ## Release 1.2
 
-Release 1.2 is commit RELEASE_COMMIT. Its RTL, bench, flow, constraints and
+Release 1.2 is commit e6b93e0. Its RTL, bench, flow, constraints and
 sign-off configuration are those of commit b3ca406, at which `make signoff`
 from an empty build folder gave SIGNOFF PASS (run route-15).
 
